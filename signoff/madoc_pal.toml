@@ -49,6 +49,43 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "registers are 16 bits wide, and NONSEQ and SEQ transfers are taken alike"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.req_q_reg", "u_ahb.ack_q_reg"]
+reason = "request and acknowledge toggles of the register handshake, two stages each way"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage0_q_reg", "u_core_reset.stage1_q_reg",
+          "u_hclk_core_reset.stage0_q_reg", "u_hclk_core_reset.stage1_q_reg"]
+reason = "core reset, asserted at once and released through a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_ahb.u_hreset_sync.stage0_q_reg", "u_ahb.u_hreset_sync.stage1_q_reg"]
+reason = "AHB reset into the core domain through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.addr_q[*]_reg", "u_ahb.write_q_reg", "u_ahb.wdata_q[*]_reg",
+          "u_ahb.core_rdata_q[*]_reg", "u_ahb.core_error_q_reg"]
+reason = "held transfer and response, read only after the toggle that follows them is synchronized"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
