@@ -23,9 +23,16 @@ read_db $flow_dir/$stage.odb
 
 set ::clock_tree_built 1
 read_flow_constraints
-set_wire_parasitics
-set_wire_rc -clock -layer $tree_wire_layer
-estimate_parasitics -placement
+
+# Routed stages are read with their extracted parasitics, earlier ones with
+# the placement estimate
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  set_wire_parasitics
+  set_wire_rc -clock -layer $tree_wire_layer
+  estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Sinks
@@ -35,7 +42,9 @@ estimate_parasitics -placement
 # part of the tree, not sinks.
 set sinks [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  dict set sinks [get_full_name $pin] register
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    dict set sinks [get_full_name $pin] register
+  }
 }
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {

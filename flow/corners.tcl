@@ -43,3 +43,12 @@ proc report_corner_timing {name} {
     report_checks -scenes $scene -path_delay min -format slack_only >> $file
   }
 }
+
+# Scan shift paths are timed for hold here, with scan_en free, but their setup
+# is judged only in the shift mode at its 10 ns period, because the functional
+# mode holds scan_en at 0. Repair after the hold buffers would otherwise chase
+# shift paths against the 1.1 ns core clock.
+proc relax_scan_setup {} {
+  set scan_inputs [get_pins -quiet -of_objects [all_registers] -filter "name == SI"]
+  set_false_path -setup -to $scan_inputs
+}

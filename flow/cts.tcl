@@ -1,17 +1,123 @@
 # ==============================================================================
 # cts.tcl
-# Clock tree, timing repair and legal placement
+# Clock gate clones, clock tree, timing repair and legal placement
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 set_thread_count $route_thread_count
 
-read_corner_stage 5_3_detail_place
+read_corner_stage 5_4_scan_stitch
 read_flow_constraints
 set_wire_parasitics
 set_wire_rc -clock -layer $tree_wire_layer
 apply_dont_use
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Clock gate clones
+# ------------------------------------------------------------------------------
+
+# Halves a list of {iterm x y} along its longer side until each part is small
+# and compact enough for one gate to drive
+proc split_sinks {sinks max_sinks max_span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $max_sinks && $width + $height <= $max_span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
+                 [split_sinks [lrange $sorted $half end] $max_sinks $max_span]]
+}
+
+# A gate that drives registers across the die would need a tree of its own
+# below it, and its registers would see several stages more than ungated ones.
+# Each gate is cloned instead, one clone for each compact group of its
+# registers, and every clone sits among its group as a leaf of the one tree.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set clone_count 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+
+  set index 0
+  foreach group [split_sinks $sinks $gate_group_sinks $gate_group_span] {
+    if {$index == 0} {
+      set clone $gate
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+      incr clone_count
+    }
+
+    set x 0.0
+    set y 0.0
+    foreach sink $group {
+      set x [expr {$x + [lindex $sink 1]}]
+      set y [expr {$y + [lindex $sink 2]}]
+    }
+    $clone setLocation [expr {round($x / [llength $group] * $dbu)}] [expr {round($y / [llength $group] * $dbu)}]
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "clock gates [llength $gates], clones $clone_count"
+
+# Each gate drives its group directly, so its size follows the group
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set count [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    foreach {limit size} $gate_sizes {
+      if {$count <= $limit} {
+        break
+      }
+    }
+    $inst swapMaster [$db findMaster $size]
+  }
+}
+
+detailed_placement
+
+# The clones load each enable several times over, and test mode drives every
+# clock gate. Case analysis holds test mode constant, which keeps repair off its
+# net, so the case is lifted while the nets are repaired.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -21,7 +127,6 @@ apply_dont_use
 # balance their gates as sinks with nothing below them. Each SRAM clock pin and
 # its gate's clock input are taken off for the build, and the gate is hung on
 # the register tree after it.
-set block [ord::get_db_block]
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -34,20 +139,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Register clock gates in LVT, for a shorter tree
-set gate_master [[ord::get_db] findMaster $clock_gate_master]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
-    $inst swapMaster $gate_master
-  }
-}
-
-clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
+# Only the two root nets are built, so the gates stay leaf drivers with no
+# buffers below them
+clock_tree_synthesis -clk_nets {core_clk hclk} \
+  -root_buf $tree_root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_diameter \
-  -macro_clustering_size $tree_gate_cluster_size \
-  -macro_clustering_max_diameter $tree_gate_cluster_diameter \
-  -balance_levels -repair_clock_nets -apply_ndr none
+  -repair_clock_nets -apply_ndr none
 
 # Port budgets follow the built tree
 set ::clock_tree_built 1
@@ -55,100 +153,180 @@ read_flow_constraints
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# SRAM clocks
+# Leaf balance
 # ------------------------------------------------------------------------------
 
 proc rise_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
-proc mean_register_latency {} {
-  set total 0.0
-  set count 0
+# Arrivals at the registers of core_clk, by the tree buffer or clock gate
+# that drives them
+proc leaf_groups {} {
+  set groups [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    set total [expr {$total + [rise_arrival $pin]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-
-# A tap below another clock gate would gate the SRAM with that gate's enable
-proc ungated {inst} {
-  while {1} {
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 1
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "core_clk"
+        || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
     }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return 0
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict lappend groups [$driver getInst] [rise_arrival $pin]
     }
   }
+  return $groups
 }
 
-# Ungated tree buffers of the SRAM clock as {x y output_pin net}
-set dbu  [$block getDbUnitsPerMicron]
+proc median_arrival {groups} {
+  set arrivals {}
+  dict for {inst values} $groups {
+    lappend arrivals {*}$values
+  }
+  set arrivals [lsort -real $arrivals]
+  return [list [lindex $arrivals [expr {[llength $arrivals] / 2}]] [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+proc clock_input {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+# Every tree buffer lies above the clock gates, so each is a tap that a leaf
+# or an SRAM gate can hang on
 set taps {}
 foreach master [concat $tree_root_buffer $tree_buffers] {
-  foreach cell [get_cells -filter "ref_name == $master"] {
+  foreach cell [get_cells -quiet -filter "ref_name == $master"] {
     set inst [sta::sta_to_db_inst $cell]
     set net  [[$inst findITerm Y] getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [ungated $inst]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"
         && [get_name [get_property [get_pins -of_objects $cell -filter "direction == output"] clocks]] eq $sram_clock} {
-      set location [$inst getLocation]
-      lappend taps [list [lindex $location 0] [lindex $location 1] \
-        [get_pins -of_objects $cell -filter "direction == output"] $net]
+      lassign [$inst getLocation] x y
+      lappend taps [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+        [get_pins -of_objects $cell -filter "direction == output"] $net $inst]
     }
   }
 }
+
+set tap_pins [dict create]
+foreach tap $taps {
+  dict set tap_pins [lindex $tap 3] [lindex $tap 2]
+}
+
+proc taps_within {taps inst reach} {
+  global dbu
+  lassign [$inst getLocation] x y
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  set near {}
+  foreach tap $taps {
+    if {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y) <= $reach} {
+      lappend near $tap
+    }
+  }
+  return $near
+}
+
+# The tree builder balances levels, not delays, so leaves far from the root
+# land late and those beside it early. A leaf driver whose registers' mean
+# arrival lies outside the window around the median is hung on the nearby
+# tap that brings it closest to the median, keeping its own delay. A parent
+# keeps at least one other load, so no tree buffer is left undriving.
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  set groups [leaf_groups]
+  lassign [median_arrival $groups] median earliest latest
+  set moved 0
+  dict for {inst values} $groups {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {abs($mean - $median) <= $balance_window} {
+      continue
+    }
+    set input  [clock_input $inst]
+    set parent [$input getNet]
+    if {![dict exists $tap_pins $parent] || [llength [$parent getITerms]] < 3} {
+      continue
+    }
+    set own [expr {$mean - [rise_arrival [dict get $tap_pins $parent]]}]
+    set best ""
+    set best_miss [expr {abs($mean - $median) - $balance_gain}]
+    foreach tap [taps_within $taps $inst $balance_reach] {
+      set net [lindex $tap 3]
+      if {$net eq $parent || [lindex $tap 4] eq $inst} {
+        continue
+      }
+      set miss [expr {abs([rise_arrival [lindex $tap 2]] + $own - $median)}]
+      if {$miss < $best_miss} {
+        set best $net
+        set best_miss $miss
+      }
+    }
+    if {$best ne ""} {
+      $input disconnect
+      $input connect $best
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "leaf balance round %d: median %.1f ps, span %.1f to %.1f ps, %d leaves moved" \
+    $round $median $earliest $latest $moved]
+}
+lassign [median_arrival [leaf_groups]] median earliest latest
+puts [format "leaf balance: median %.1f ps, span %.1f to %.1f ps" $median $earliest $latest]
+
+# ------------------------------------------------------------------------------
+# SRAM clocks
+# ------------------------------------------------------------------------------
 
 set sram_clock_inputs [dict create]
 foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
   dict set sram_clock_inputs [sta::sta_to_db_inst $cell] [get_pins -of_objects $cell -filter "name == clk"]
 }
 
-# Each SRAM gate is moved to the tree tap whose arrival, plus the gate's own
-# delay, lands its SRAM a set lead ahead of the mean register. The early clock
-# gives the SRAM inputs part of their 50 ps hold. The gate delay is measured
-# once, on the first SRAM, since every gate and load is alike.
-set sram_gate_master_db [[ord::get_db] findMaster $sram_gate_master]
-set sram_target [expr {[mean_register_latency] - $sram_clock_lead}]
+# Each SRAM gate is hung on the tap that lands its SRAM a set lead ahead of
+# the median register, which gives the SRAM inputs part of their 50 ps hold.
+# The few taps nearest in predicted arrival are tried, and the best measured
+# one is kept, since the wire to a distant tap adds to the gate's own delay.
+set sram_gate_master_db [$db findMaster $sram_gate_master]
+set sram_target [expr {$median - $sram_clock_lead}]
 puts [format "SRAM clock target %.1f ps" $sram_target]
 set gate_delay ""
 foreach {pin net gate} $sram_clock_pins {
   $pin connect $net
   $gate swapMaster $sram_gate_master_db
-  lassign [$gate getLocation] gate_x gate_y
-  set near {}
-  foreach tap $taps {
-    lassign $tap x y
-    if {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu) <= $sram_tap_reach} {
-      lappend near $tap
-    }
-  }
+  set sram_pin [dict get $sram_clock_inputs [$pin getInst]]
+  set gate_clock [$gate findITerm CLK]
+  set near [taps_within $taps $gate $sram_tap_reach]
   if {[llength $near] == 0} {
     error "no clock tree tap within $sram_tap_reach um of [$gate getName]"
   }
 
-  set gate_clock [$gate findITerm CLK]
   if {$gate_delay eq ""} {
     $gate_clock connect [lindex $near 0 3]
     estimate_parasitics -placement
-    set sram_pin [dict get $sram_clock_inputs [$pin getInst]]
     set gate_delay [expr {[rise_arrival $sram_pin] - [rise_arrival [lindex $near 0 2]]}]
     $gate_clock disconnect
     puts [format "SRAM gate delay %.1f ps" $gate_delay]
   }
 
-  set best ""
+  set ranked {}
   foreach tap $near {
-    set miss [expr {abs([rise_arrival [lindex $tap 2]] + $gate_delay - $sram_target)}]
+    lappend ranked [list [expr {abs([rise_arrival [lindex $tap 2]] + $gate_delay - $sram_target)}] [lindex $tap 3]]
+  }
+  set best ""
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_tap_trials - 1}]] {
+    $gate_clock connect [lindex $candidate 1]
+    estimate_parasitics -placement
+    set miss [expr {abs([rise_arrival $sram_pin] - $sram_target)}]
     if {$best eq "" || $miss < $best_miss} {
-      set best $tap
+      set best [lindex $candidate 1]
       set best_miss $miss
     }
+    $gate_clock disconnect
   }
-  $gate_clock connect [lindex $best 3]
+  $gate_clock connect $best
 }
 
 estimate_parasitics -placement

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-set_thread_count $route_thread_count
+set_thread_count $detail_route_thread_count
 
 read_corner_stage 6_2_global_route
 set ::clock_tree_built 1
@@ -15,6 +15,10 @@ set_wire_parasitics
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
+
+filler_placement $fill_masters
+global_connect
+check_placement -verbose -report_file_name $report_dir/6_3_check_placement.rpt
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $tree_layers
 detailed_route -output_drc $report_dir/6_3_drc.rpt -drc_report_iter_step 5 -verbose 1

@@ -10,8 +10,121 @@ set_thread_count $route_thread_count
 read_corner_stage 6_1_cts
 set ::clock_tree_built 1
 read_flow_constraints
+relax_scan_setup
 set_wire_parasitics
 apply_dont_use
+
+# ------------------------------------------------------------------------------
+# SRAM clock branch
+# ------------------------------------------------------------------------------
+
+# Near the SRAMs the tree has only late leaves, and its upper taps lie far
+# away, so the SRAMs landed 10 to 90 ps after the registers. Each SRAM gate
+# gets a branch of its own from the root buffer instead. The branch buffer
+# stands beside the root, so the root net stays short, and delay buffers are
+# added beside the gate while its SRAM lands early of the target.
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set_wire_rc -clock -layer $tree_wire_layer
+
+proc rise_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc sram_target {} {
+  global sram_clock sram_clock_lead
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_name $clocks] eq $sram_clock
+        && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend arrivals [rise_arrival $pin]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - $sram_clock_lead}]
+}
+
+set root_net ""
+foreach iterm [[[$block findBTerm $sram_clock] getNet] getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set root_buffer [$iterm getInst]
+    set root_net [[$root_buffer findITerm Y] getNet]
+  }
+}
+if {$root_net eq ""} {
+  error "no root buffer on $sram_clock"
+}
+
+set branch_master [$db findMaster $sram_branch_buffer]
+set branches {}
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set gate  [[[$inst findITerm clk] getNet] getFirstOutput]
+  set gate  [$gate getInst]
+  set input [$gate findITerm CLK]
+  set net   [odb::dbNet_create $block "sram_clock_branch_$index"]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $branch_master "sram_clock_buffer_${index}_0"]
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  $input disconnect
+  $input connect $net
+  lassign [$root_buffer getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend branches [list $inst $gate $net $index]
+  incr index
+}
+
+set sram_clock_inputs [dict create]
+foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
+  dict set sram_clock_inputs [sta::sta_to_db_inst $cell] [get_pins -of_objects $cell -filter "name == clk"]
+}
+
+set delay_master [$db findMaster $sram_delay_buffer]
+for {set stage 1} {$stage <= $sram_branch_stages} {incr stage} {
+  estimate_parasitics -placement
+  set target [sram_target]
+  puts [format "SRAM clock target %.1f ps" $target]
+  set longer {}
+  foreach branch $branches {
+    lassign $branch inst gate net index
+    set arrival [rise_arrival [dict get $sram_clock_inputs $inst]]
+    puts [format "%s stage %d at %.1f ps" [$inst getName] $stage $arrival]
+    set early [expr {$arrival < $target - $sram_branch_tolerance}]
+    set late  [expr {$stage == 1 && $arrival > $target + $sram_branch_tolerance}]
+    if {$stage < $sram_branch_stages && ($early || $late)} {
+      set gate_clock [$gate findITerm CLK]
+      set next [odb::dbNet_create $block "sram_clock_branch_${index}_$stage"]
+      $next setSigType CLOCK
+      lassign [$gate getLocation] x y
+
+      # A late branch is too long for one buffer, so a repeater halves it
+      if {$late} {
+        set delay [odb::dbInst_create $block $branch_master "sram_clock_buffer_${index}_$stage"]
+        lassign [$root_buffer getLocation] root_x root_y
+        set x [expr {($x + $root_x) / 2}]
+        set y [expr {($y + $root_y) / 2}]
+      } else {
+        set delay [odb::dbInst_create $block $delay_master "sram_clock_buffer_${index}_$stage"]
+      }
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $next
+      $gate_clock disconnect
+      $gate_clock connect $next
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set branch [list $inst $gate $next $index]
+    }
+    lappend longer $branch
+  }
+  set branches $longer
+}
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -33,7 +146,9 @@ report_corner_timing 6_2_global_route_unrepaired
 
 # Incremental routing around repair stopped with GRT-0228 (an edge usage of
 # 65535), so the repaired design is routed again in full
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

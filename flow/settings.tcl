@@ -133,16 +133,41 @@ set setup_margin        5
 set hold_margin         10
 set tree_cluster_size           30
 set tree_cluster_diameter       50
-set tree_gate_cluster_size      16
-set tree_gate_cluster_diameter  60
-set clock_gate_master           ICGx1_ASAP7_75t_L
+
+# Clock gates are cloned into groups that one gate drives without a buffer,
+# and sized by the group's register count
+set gate_group_sinks            32
+set gate_group_span             40
+#                               sinks  master
+set gate_sizes {
+                                8      ICGx1_ASAP7_75t_SL
+                                16     ICGx2_ASAP7_75t_SL
+                                28     ICGx3_ASAP7_75t_SL
+                                36     ICGx4_ASAP7_75t_SL
+                                1000   ICGx5_ASAP7_75t_SL
+}
+
+# Leaf drivers outside the window around the median arrival move to a tap
+# that brings them at least the gain closer
+set balance_rounds              3
+set balance_window              20
+set balance_gain                8
+set balance_reach               60
 
 # SRAM clock pins take 25 fF, which the gate's smallest size drives at 385 ps
 # of slew
 set sram_clock                  core_clk
 set sram_gate_master            ICGx5_ASAP7_75t_L
 set sram_clock_lead             20
-set sram_tap_reach              60
+set sram_tap_reach              150
+set sram_tap_trials             3
+
+# After the tree, each SRAM gate is fed from the root through a branch of its
+# own, lengthened while its SRAM lands more than the tolerance early
+set sram_branch_buffer          BUFx12f_ASAP7_75t_SL
+set sram_delay_buffer           BUFx4_ASAP7_75t_SL
+set sram_branch_stages          4
+set sram_branch_tolerance       10
 
 # ------------------------------------------------------------------------------
 # Global and detailed routing
@@ -163,3 +188,22 @@ set route_adjustments {
                           M7     0.15
 }
 set rcx_rules             $platform_dir/rcx_patterns.rules
+set detail_route_thread_count  10
+
+# Decap cells placed after routing can break spacing to its wires, so rows
+# are filled before detailed routing. LVT comes first, as in the cell
+# libraries, and the one-site filler stays in although the flow bars xp
+# cells, or single-site gaps stay open.
+set fill_masters {}
+foreach tag $vt_tags {
+  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_masters ${base}_ASAP7_75t_$tag
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Routed ECO
+# ------------------------------------------------------------------------------
+
+set eco_setup_margin      0
+set eco_hold_margin       5
