@@ -9,7 +9,10 @@ CONFIG    := signoff/madoc_pal.toml
 THREADS   ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all test ci bench-signoff early signoff handoff clean
+# A stage that fails leaves no output that could pass for a finished one
+.DELETE_ON_ERROR:
+
+.PHONY: all test ci ci-flow ci-test bench-signoff coverage early signoff handoff clean
 
 all: place
 
@@ -18,26 +21,83 @@ include flow/flow.mk
 include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
 
+ifneq ($(wildcard tests/power/power.mk),)
+include tests/power/power.mk
+endif
+
 # ------------------------------------------------------------------------------
 # Tests run at every landing
 # ------------------------------------------------------------------------------
 
+BENCH_THREADS    ?= 4
+COVERAGE_THREADS ?= 3
+EARLY_THREADS    ?= 3
+
 test: model-test reset-x bench-signoff
 
 bench-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) -j $(BENCH_THREADS) --only lock,design,bench,mutants
 
-early: flow-ci
-	signoff run $(CONFIG) --early $(FLOW_PLACED_ODB)
+# Each signoff run empties its own output folder, so this one has its own
+coverage:
+	signoff run $(CONFIG) -j $(COVERAGE_THREADS) --only coverage --out $(BUILD)/signoff_coverage
 
-ci: test early check-floorplan
+early: $(FLOW_PLACED_ODB)
+	signoff run $(CONFIG) -j $(EARLY_THREADS) --early $(FLOW_PLACED_ODB)
+
+# The test group and the flow group share no file, so CI runs them side by
+# side. Every OpenROAD and Yosys run takes four threads. Four jobs with the
+# signoff thread counts above stay within 15 cores, the worst case being both
+# design checks, the early run and the bench. The tests are listed first
+# because the bench is the longest job when the flow is up to date, and the
+# model's tests free a slot for synthesis within seconds when it is not.
+CI_JOBS := 4
+
+ci:
+	$(MAKE) --jobs=$(CI_JOBS) --keep-going --output-sync=target ci-test ci-flow
+
+ci-flow: flow-ci early
+
+ci-test: test coverage
 
 # ------------------------------------------------------------------------------
 # Full sign-off, outside CI
 # ------------------------------------------------------------------------------
 
-signoff: place
-	signoff run $(CONFIG)
+SIGNOFF_ITEMS := $(BUILD)/signoff_items
+
+# Runs one item into its own log and records its verdict. A failed item does
+# not stop the ones after it. Items call make through a variable of their own,
+# so that make -n lists them instead of running them.
+signoff_make = $(MAKE) --no-print-directory
+
+define signoff_item
+	@echo "signoff: $(1)"
+	@( $(2) ) > $(SIGNOFF_ITEMS)/$(1).log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then verdict=pass; else verdict="FAIL (exit $$status)"; fi; \
+	  printf "%-16s %-14s %s\n" $(1) "$$verdict" $(SIGNOFF_ITEMS)/$(1).log | tee -a $(SIGNOFF_ITEMS)/summary.txt
+endef
+
+# The configuration names the databases under build/flow, so the command
+# cannot judge a flow built anywhere else
+signoff: flow-all
+	@rm -rf $(SIGNOFF_ITEMS)
+	@mkdir -p $(SIGNOFF_ITEMS)
+	$(call signoff_item,signoff-run,$(if $(filter $(BUILD)/flow,$(FLOW_DIR)), \
+	  signoff run $(CONFIG) -j $(THREADS), \
+	  echo "$(CONFIG) judges $(BUILD)/flow, not $(FLOW_DIR)"; exit 1))
+	$(call signoff_item,clock-report,$(signoff_make) final-clock-report)
+	$(call signoff_item,scan-shift,$(signoff_make) scan-shift-final)
+	$(call signoff_item,reset-x,$(signoff_make) reset-x)
+	$(call signoff_item,check-floorplan,$(signoff_make) check-floorplan)
+	$(call signoff_item,power,$(if $(wildcard tests/power/power.mk), \
+	  $(signoff_make) power, \
+	  echo "tests/power/power.mk not found"; exit 1))
+	@echo
+	@cat $(SIGNOFF_ITEMS)/summary.txt
+	@failed=$$(grep -c FAIL $(SIGNOFF_ITEMS)/summary.txt); \
+	  if [ $$failed -gt 0 ]; then echo "signoff: $$failed of 6 items failed"; exit 1; fi; \
+	  echo "signoff: all 6 items passed"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -13,12 +13,15 @@ YOSYS        ?= yosys
 export FLOW_DIR FLOW_FILES FLOW_HOME PYTHON
 
 FLOW_LOGS    := $(FLOW_DIR)/logs
+FLOW_DIGESTS := $(FLOW_DIR)/digests
 FLOW_NLDM    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLOW_LIBS    := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
                   $(wildcard $(FLOW_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) \
                 $(FLOW_NLDM)/fakeram_256x128.lib $(FLOW_NLDM)/fakeram_256x64.lib
 FLOW_RTL     := $(shell cat $(FLOW_FILES) 2>/dev/null | grep -v '^\#')
 FLOW_COMMON  := flow/settings.tcl flow/common.tcl
+FLOW_ROUTE   := $(FLOW_COMMON) flow/corners.tcl
+FLOW_SDC     := $(wildcard constraints/*.sdc)
 
 # Runs one stage, timed, with its log kept and its tail shown on failure
 define flow_run
@@ -30,8 +33,37 @@ define flow_run
 endef
 
 flow_openroad = $(OPENROAD) -no_init -threads 4 -exit flow/$(1).tcl
+flow_route_openroad = $(OPENROAD) -no_init -threads 8 -exit flow/$(1).tcl
 
-.PHONY: synth floorplan pdn scan global-place resize place flow-check-design check-floorplan flow-ci flow-clean
+# ------------------------------------------------------------------------------
+# Input digests
+# ------------------------------------------------------------------------------
+
+# Stages depend on a digest file of their committed inputs rather than on the
+# inputs, because a checkout gives every file a new date. Make rewrites the
+# file while it reads this one, and only when a sum differs. A missing input
+# is recorded as its error message. The digest that an output was built from
+# is kept, so an undone change does not rerun the stage. A new digest file
+# takes the date of its newest input, so results from before the digests are
+# judged once by date.
+flow_digest = $(shell mkdir -p $(FLOW_DIGESTS); \
+  digest=$(FLOW_DIGESTS)/$(1).sha256; built=$(FLOW_DIGESTS)/$(1).built; output=$(2); \
+  sha256sum $(3) > $$digest.$$$$ 2>&1; \
+  if [ ! -f $$digest ]; then \
+    mv -f $$digest.$$$$ $$digest; \
+    touch -r "$$(ls -t $(3) 2>/dev/null | head -n 1)" $$digest 2>/dev/null; \
+  else \
+    if [ -f $$output ] && [ ! $$digest -nt $$output ]; then cp $$digest $$built; fi; \
+    if cmp -s $$digest.$$$$ $$digest; then \
+      rm -f $$digest.$$$$; \
+    elif [ -f $$output ] && cmp -s $$digest.$$$$ $$built; then \
+      mv -f $$digest.$$$$ $$digest; touch -r $$output $$digest; \
+    else \
+      mv -f $$digest.$$$$ $$digest; \
+    fi; \
+  fi)$(FLOW_DIGESTS)/$(1).sha256
+
+.PHONY: synth floorplan pdn scan global-place resize place flow-clean
 
 synth:        $(FLOW_DIR)/1_synth.v
 floorplan:    $(FLOW_DIR)/2_floorplan.odb
@@ -40,6 +72,9 @@ scan:         $(FLOW_DIR)/4_scan.odb
 global-place: $(FLOW_DIR)/5_1_global_place.odb
 resize:       $(FLOW_DIR)/5_2_resize.odb
 place:        $(FLOW_DIR)/5_3_detail_place.odb $(FLOW_DIR)/reports/5_3_detail_place.maps.rpt
+
+flow-clean:
+	rm -rf $(FLOW_DIR)
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -57,32 +92,48 @@ $(FLOW_DIR)/lib/.copied:
 	@touch $@
 
 # ------------------------------------------------------------------------------
-# Stages
+# Synthesis to placement
 # ------------------------------------------------------------------------------
 
-$(FLOW_DIR)/1_synth.v: flow/synth.tcl flow/settings.tcl $(FLOW_FILES) $(FLOW_RTL) $(FLOW_DIR)/lib/.copied
+$(FLOW_DIR)/1_synth.v: $(call flow_digest,1_synth,$(FLOW_DIR)/1_synth.v, \
+                         flow/synth.tcl flow/settings.tcl $(FLOW_FILES) $(FLOW_RTL)) \
+                       $(FLOW_DIR)/lib/.copied
 	$(call flow_run,1_synth,env TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl)
 
-$(FLOW_DIR)/2_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_synth.v
+$(FLOW_DIR)/2_floorplan.odb: $(call flow_digest,2_floorplan,$(FLOW_DIR)/2_floorplan.odb, \
+                               flow/floorplan.tcl $(FLOW_COMMON)) \
+                             $(FLOW_DIR)/1_synth.v
 	$(call flow_run,2_floorplan,$(call flow_openroad,floorplan))
 
-$(FLOW_DIR)/3_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_floorplan.odb
+$(FLOW_DIR)/3_pdn.odb: $(call flow_digest,3_pdn,$(FLOW_DIR)/3_pdn.odb, \
+                         flow/pdn.tcl $(FLOW_COMMON)) \
+                       $(FLOW_DIR)/2_floorplan.odb
 	$(call flow_run,3_pdn,$(call flow_openroad,pdn))
 
-$(FLOW_DIR)/4_scan.odb: flow/scan.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_pdn.odb
+$(FLOW_DIR)/4_scan.odb: $(call flow_digest,4_scan,$(FLOW_DIR)/4_scan.odb, \
+                          flow/scan.tcl $(FLOW_COMMON)) \
+                        $(FLOW_DIR)/3_pdn.odb
 	$(call flow_run,4_scan,$(call flow_openroad,scan))
 
-$(FLOW_DIR)/5_1_global_place.odb: flow/global_place.tcl $(FLOW_COMMON) constraints/*.sdc $(FLOW_DIR)/4_scan.odb
+$(FLOW_DIR)/5_1_global_place.odb: $(call flow_digest,5_1_global_place,$(FLOW_DIR)/5_1_global_place.odb, \
+                                    flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC)) \
+                                  $(FLOW_DIR)/4_scan.odb
 	$(call flow_run,5_1_global_place,$(call flow_openroad,global_place))
 
-$(FLOW_DIR)/5_2_resize.odb: flow/resize.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_1_global_place.odb
+$(FLOW_DIR)/5_2_resize.odb: $(call flow_digest,5_2_resize,$(FLOW_DIR)/5_2_resize.odb, \
+                              flow/resize.tcl $(FLOW_COMMON) $(FLOW_SDC)) \
+                            $(FLOW_DIR)/5_1_global_place.odb
 	$(call flow_run,5_2_resize,$(call flow_openroad,resize))
 
-$(FLOW_DIR)/5_3_detail_place.odb: flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_2_resize.odb
+$(FLOW_DIR)/5_3_detail_place.odb: $(call flow_digest,5_3_detail_place,$(FLOW_DIR)/5_3_detail_place.odb, \
+                                    flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_SDC)) \
+                                  $(FLOW_DIR)/5_2_resize.odb
 	$(call flow_run,5_3_detail_place,$(call flow_openroad,detail_place))
 
 # The pictures need the offscreen Qt view
-$(FLOW_DIR)/reports/5_3_detail_place.maps.rpt: flow/maps.tcl flow/heatmap_png.py $(FLOW_COMMON) $(FLOW_DIR)/5_3_detail_place.odb
+$(FLOW_DIR)/reports/5_3_detail_place.maps.rpt: $(call flow_digest,5_3_maps,$(FLOW_DIR)/reports/5_3_detail_place.maps.rpt, \
+                                                 flow/maps.tcl flow/heatmap_png.py $(FLOW_COMMON)) \
+                                               $(FLOW_DIR)/5_3_detail_place.odb
 	$(call flow_run,5_3_maps,env MAP_STAGE=5_3_detail_place QT_QPA_PLATFORM=offscreen $(call flow_openroad,maps))
 
 # ------------------------------------------------------------------------------
@@ -98,20 +149,23 @@ define flow_check
 	  grep -E "^(FAIL|pass|note|check_)" $(FLOW_LOGS)/$(1).log | grep -v "^pass" ; exit $$status
 endef
 
+.PHONY: flow-check-design check-design-func check-design-shift check-floorplan flow-ci
+
 # CI stops after global placement and fails on an open constraint, an illegal
 # macro, an unconnected supply or a missed floorplan target
-flow-check-design: $(FLOW_PLACED_ODB) flow/check_design.tcl
+flow-check-design: check-design-func check-design-shift
+
+check-design-func: $(FLOW_PLACED_ODB)
 	$(call flow_check,check_func,env CHECK_STAGE=5_1_global_place CHECK_MODE=func $(call flow_openroad,check_design))
+
+check-design-shift: $(FLOW_PLACED_ODB)
 	$(call flow_check,check_shift,env CHECK_STAGE=5_1_global_place CHECK_MODE=shift $(call flow_openroad,check_design))
 
-check-floorplan: $(FLOW_PLACED_ODB) flow/check_floorplan.py
+check-floorplan: $(FLOW_DIR)/2_floorplan.odb $(FLOW_PLACED_ODB)
 	$(call flow_check,check_floorplan,$(OPENROAD) -no_init -exit -python flow/check_floorplan.py \
 	  $(FLOW_DIR)/2_floorplan.odb $(FLOW_PLACED_ODB))
 
 flow-ci: flow-check-design check-floorplan
-
-flow-clean:
-	rm -rf $(FLOW_DIR)
 
 # ------------------------------------------------------------------------------
 # Index-lane loop report
@@ -119,8 +173,21 @@ flow-clean:
 
 .PHONY: loop-report
 
-loop-report: $(FLOW_DIR)/5_3_detail_place.odb flow/loop_report.tcl
+loop-report: $(FLOW_DIR)/5_3_detail_place.odb
 	$(call flow_run,5_3_loop,$(call flow_openroad,loop_report))
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+.PHONY: scan-stitch
+
+scan-stitch: $(FLOW_DIR)/5_4_scan_stitch.odb
+
+$(FLOW_DIR)/5_4_scan_stitch.odb: $(call flow_digest,5_4_scan_stitch,$(FLOW_DIR)/5_4_scan_stitch.odb, \
+                                   flow/scan_stitch.tcl $(FLOW_COMMON)) \
+                                 $(FLOW_DIR)/5_3_detail_place.odb
+	$(call flow_run,5_4_scan_stitch,$(call flow_openroad,scan_stitch))
 
 # ------------------------------------------------------------------------------
 # Clock tree and routing
@@ -128,16 +195,18 @@ loop-report: $(FLOW_DIR)/5_3_detail_place.odb flow/loop_report.tcl
 
 FLOW_FAST_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
                     $(firstword $(sort $(wildcard $(FLOW_NLDM)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*)))))
-FLOW_ROUTE   := flow/settings.tcl flow/common.tcl flow/corners.tcl
 
-flow_route_openroad = $(OPENROAD) -no_init -threads 8 -exit flow/$(1).tcl
+.PHONY: cts global-route route eco final gds clock-report final-clock-report flow-all
 
-.PHONY: cts global-route route clock-report
-
-cts:          $(FLOW_DIR)/6_1_cts.odb $(FLOW_DIR)/reports/6_1_cts.clock.rpt
-global-route: $(FLOW_DIR)/6_2_global_route.odb
-route:        $(FLOW_DIR)/6_3_detail_route.odb
-clock-report: $(FLOW_DIR)/reports/6_1_cts.clock.rpt
+cts:                $(FLOW_DIR)/6_1_cts.odb $(FLOW_DIR)/reports/6_1_cts.clock.rpt
+global-route:       $(FLOW_DIR)/6_2_global_route.odb
+route:              $(FLOW_DIR)/6_3_detail_route.odb
+eco:                $(FLOW_DIR)/6_4_eco.odb
+final:              $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef
+gds:                $(FLOW_DIR)/6_final.gds
+clock-report:       $(FLOW_DIR)/reports/6_1_cts.clock.rpt
+final-clock-report: $(FLOW_DIR)/reports/6_final.clock.rpt
+flow-all:           place cts final gds
 
 # Hold is repaired at FF as well, from a run-time copy of its Liberty
 $(FLOW_DIR)/lib/.copied_fast:
@@ -150,28 +219,54 @@ $(FLOW_DIR)/lib/.copied_fast:
 	done
 	@touch $@
 
-$(FLOW_DIR)/6_1_cts.odb: flow/cts.tcl $(FLOW_ROUTE) constraints/*.sdc $(FLOW_DIR)/5_3_detail_place.odb $(FLOW_DIR)/lib/.copied_fast
+$(FLOW_DIR)/6_1_cts.odb: $(call flow_digest,6_1_cts,$(FLOW_DIR)/6_1_cts.odb, \
+                           flow/cts.tcl $(FLOW_ROUTE) $(FLOW_SDC)) \
+                         $(FLOW_DIR)/5_4_scan_stitch.odb $(FLOW_DIR)/lib/.copied_fast
 	$(call flow_run,6_1_cts,$(call flow_route_openroad,cts))
 
 # Each corner is read in a session of its own
-$(FLOW_DIR)/reports/6_1_cts.clock.rpt: flow/clock_report.tcl $(FLOW_ROUTE) $(FLOW_DIR)/6_1_cts.odb
+$(FLOW_DIR)/reports/6_1_cts.clock.rpt: $(call flow_digest,6_1_clock,$(FLOW_DIR)/reports/6_1_cts.clock.rpt, \
+                                         flow/clock_report.tcl $(FLOW_ROUTE) $(FLOW_SDC)) \
+                                       $(FLOW_DIR)/6_1_cts.odb
 	$(call flow_run,6_1_clock_ss,env CLOCK_STAGE=6_1_cts CLOCK_CORNER=SS $(call flow_route_openroad,clock_report))
 	$(call flow_run,6_1_clock_ff,env CLOCK_STAGE=6_1_cts CLOCK_CORNER=FF $(call flow_route_openroad,clock_report))
 	@cat $(FLOW_DIR)/reports/6_1_cts.clock.SS.rpt $(FLOW_DIR)/reports/6_1_cts.clock.FF.rpt > $@
 
-$(FLOW_DIR)/6_2_global_route.odb: flow/global_route.tcl $(FLOW_ROUTE) $(FLOW_DIR)/6_1_cts.odb
+$(FLOW_DIR)/6_2_global_route.odb: $(call flow_digest,6_2_global_route,$(FLOW_DIR)/6_2_global_route.odb, \
+                                    flow/global_route.tcl $(FLOW_ROUTE) $(FLOW_SDC)) \
+                                  $(FLOW_DIR)/6_1_cts.odb
 	$(call flow_run,6_2_global_route,$(call flow_route_openroad,global_route))
 
-$(FLOW_DIR)/6_3_detail_route.odb: flow/detail_route.tcl $(FLOW_ROUTE) $(FLOW_DIR)/6_2_global_route.odb
+$(FLOW_DIR)/6_3_detail_route.odb: $(call flow_digest,6_3_detail_route,$(FLOW_DIR)/6_3_detail_route.odb, \
+                                    flow/detail_route.tcl $(FLOW_ROUTE) $(FLOW_SDC)) \
+                                  $(FLOW_DIR)/6_2_global_route.odb
 	$(call flow_run,6_3_detail_route,$(call flow_route_openroad,detail_route))
 
-# ------------------------------------------------------------------------------
-# Scan chains
-# ------------------------------------------------------------------------------
+$(FLOW_DIR)/6_4_eco.odb: $(call flow_digest,6_4_eco,$(FLOW_DIR)/6_4_eco.odb, \
+                           flow/eco.tcl $(FLOW_ROUTE) $(FLOW_SDC)) \
+                         $(FLOW_DIR)/6_3_detail_route.odb
+	$(call flow_run,6_4_eco,$(call flow_route_openroad,eco))
 
-.PHONY: scan-stitch
+# The SPEF is written last, so it stands for the three outputs
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef &: \
+    $(call flow_digest,6_final,$(FLOW_DIR)/6_final.spef, \
+      flow/final.tcl $(FLOW_ROUTE) $(FLOW_SDC)) \
+    $(FLOW_DIR)/6_4_eco.odb
+	$(call flow_run,6_final,$(call flow_route_openroad,final))
 
-scan-stitch: $(FLOW_DIR)/5_4_scan_stitch.odb
+# The stream reads the database through OpenROAD's Python, which also has
+# KLayout's module
+$(FLOW_DIR)/6_final.gds: $(call flow_digest,6_final_gds,$(FLOW_DIR)/6_final.gds, \
+                           flow/gds.py) \
+                         $(FLOW_DIR)/6_final.odb
+	$(call flow_run,6_final_gds,$(OPENROAD) -no_init -exit -python flow/gds.py $(FLOW_DIR)/6_final.odb $@)
 
-$(FLOW_DIR)/5_4_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_3_detail_place.odb
-	$(call flow_run,5_4_scan_stitch,$(call flow_openroad,scan_stitch))
+# The final report times the tree with the extracted parasitics
+$(FLOW_DIR)/reports/6_final.clock.rpt: $(call flow_digest,6_final_clock,$(FLOW_DIR)/reports/6_final.clock.rpt, \
+                                         flow/clock_report.tcl $(FLOW_ROUTE) $(FLOW_SDC)) \
+                                       $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef
+	$(call flow_run,6_final_clock_ss,env CLOCK_STAGE=6_final CLOCK_CORNER=SS CLOCK_SPEF=$(FLOW_DIR)/6_final.spef \
+	  $(call flow_route_openroad,clock_report))
+	$(call flow_run,6_final_clock_ff,env CLOCK_STAGE=6_final CLOCK_CORNER=FF CLOCK_SPEF=$(FLOW_DIR)/6_final.spef \
+	  $(call flow_route_openroad,clock_report))
+	@cat $(FLOW_DIR)/reports/6_final.clock.SS.rpt $(FLOW_DIR)/reports/6_final.clock.FF.rpt > $@

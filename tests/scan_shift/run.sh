@@ -1,20 +1,23 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------------------
 # run.sh
-# Scan shift simulation of the stitched netlist in Icarus
+# Scan shift simulation of a stitched netlist in Icarus
 # ------------------------------------------------------------------------------
 #
-# Usage: tests/scan_shift/run.sh [NETLIST.v]
-# A netlist given on the command line takes the place of the one written from
-# $FLOW_DIR/5_4_scan_stitch.odb, so that an edited copy can be checked.
+# Usage: [SCAN_ODB=DATABASE.odb] tests/scan_shift/run.sh [NETLIST.v]
+# The netlist is written from $SCAN_ODB, by default the stitched database
+# $FLOW_DIR/5_4_scan_stitch.odb. A netlist given on the command line takes its
+# place, so that an edited copy can be checked. The chain report is always the
+# stitch stage's, because later stages keep the chains.
 
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 FLOW_DIR=${FLOW_DIR:-build/flow}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-BUILD=$FLOW_DIR/scan_shift
-ODB=$FLOW_DIR/5_4_scan_stitch.odb
+ODB=${SCAN_ODB:-$FLOW_DIR/5_4_scan_stitch.odb}
+STAGE=$(basename "$ODB" .odb)
+BUILD=$FLOW_DIR/scan_shift/$STAGE
 CHAIN_REPORT=$FLOW_DIR/reports/5_4_scan_stitch.chains.rpt
 KIT_MODELS=$FLOW_HOME/platforms/asap7/verilog/stdcell
 SRAM_MODELS="tb/fakeram_256x128.v tb/fakeram_256x64.v"
@@ -45,8 +48,8 @@ if [ $# -gt 0 ]; then
     echo "scan_shift: netlist $NETLIST"
 else
     command -v openroad >/dev/null || fail "openroad not found"
-    [ -f "$ODB" ] || fail "stitched database not found: $ODB"
-    NETLIST=$BUILD/5_4_scan_stitch.v
+    [ -f "$ODB" ] || fail "database not found: $ODB"
+    NETLIST=$BUILD/$STAGE.v
     SCAN_ODB=$ODB SCAN_NETLIST=$NETLIST openroad -no_init -exit tests/scan_shift/write_netlist.tcl \
         > "$BUILD/write_netlist.log" 2>&1 || fail "write_verilog failed, see $BUILD/write_netlist.log"
     [ -s "$NETLIST" ] || fail "no netlist written"
@@ -58,6 +61,12 @@ fi
 
 python3 tests/scan_shift/cell_models.py "$KIT_MODELS" "$BUILD/cells.v" || fail "cell models not built"
 
+# Fill and decap cells of a routed netlist have empty models
+[ -f "$KIT_MODELS/empty.v" ] || fail "empty cell models not found: $KIT_MODELS/empty.v"
+for flavour in R L SL; do
+    sed "s/_ASAP7_75t_R;/_ASAP7_75t_$flavour;/" "$KIT_MODELS/empty.v"
+done > "$BUILD/empty.v"
+
 awk 'NR > 1 { print $1, $3, ($5 == "invert") }' "$CHAIN_REPORT" > "$BUILD/chains.txt"
 [ "$(wc -l < "$BUILD/chains.txt")" -eq $CHAIN_COUNT ] || fail "$CHAIN_REPORT does not list $CHAIN_COUNT chains"
 
@@ -68,7 +77,7 @@ awk 'NR > 1 { print $1, $3, ($5 == "invert") }' "$CHAIN_REPORT" > "$BUILD/chains
 # The cell models' ifnone paths draw "sorry" notes from Icarus, which ignores
 # specify blocks here anyway.
 iverilog -g2012 -s scan_shift_tb -o "$BUILD/scan_shift.vvp" \
-    tests/scan_shift/scan_shift_tb.sv "$NETLIST" "$BUILD/cells.v" $SRAM_MODELS \
+    tests/scan_shift/scan_shift_tb.sv "$NETLIST" "$BUILD/cells.v" "$BUILD/empty.v" $SRAM_MODELS \
     > "$BUILD/iverilog.log" 2>&1 || { grep -v "sorry: ifnone" "$BUILD/iverilog.log" | tail -20; fail "compile failed"; }
 
 vvp -n "$BUILD/scan_shift.vvp" +chains="$BUILD/chains.txt" | tee "$BUILD/scan_shift.log" \
