@@ -449,6 +449,20 @@ Samples are on the lower west edge and commands on the upper west edge. Results
 are on the east edge above the map macros. AHB is on the east half of the north
 edge, ``core_clk`` near its centre and the test ports on its west half.
 
+8.4 Clock tree
+--------------
+
+Each clock gate of the RTL is cloned after placement, one clone for each
+compact group of at most 32 of its registers within 40 um, and each clone is
+placed among its group and sized by it. The tree is built over the two root
+nets only, so every clone is a leaf driver with no buffer below it, the same
+as the tree's own leaf buffers. Leaves that land more than 20 ps from the
+median register are moved to other taps. Each SRAM's clock gate is fed by a
+branch of its own from the root buffer, timed to land 20 ps ahead of the
+median register, which gives the SRAM inputs part of their 50 ps hold. The
+limits are 350 ps of insertion and 80 ps of skew over every sink, SRAMs
+included, at SS and FF.
+
 9. Power
 ========
 

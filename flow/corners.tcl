@@ -52,3 +52,18 @@ proc relax_scan_setup {} {
   set scan_inputs [get_pins -quiet -of_objects [all_registers] -filter "name == SI"]
   set_false_path -setup -to $scan_inputs
 }
+
+# Extracts the stage's wires into its SPEF and reads it at each corner. An old
+# file is removed first, because write_spef only warns when nothing was
+# extracted and the old one would then be read.
+proc read_extracted {name} {
+  global flow_dir rcx_rules corner_scenes
+  set spef $flow_dir/$name.spef
+  file delete -force $spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  foreach scene $corner_scenes {
+    read_spef -corner $scene $spef
+  }
+}

@@ -43,12 +43,7 @@ write_stage 6_3_detail_route
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $flow_dir/6_3_detail_route.spef
-foreach scene $corner_scenes {
-  read_spef -corner $scene $flow_dir/6_3_detail_route.spef
-}
+read_extracted 6_3_detail_route
 
 report_corner_timing 6_3_detail_route
 report_cell_mix 6_3_detail_route

@@ -96,11 +96,6 @@ write_stage 6_4_eco
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $flow_dir/6_4_eco.spef
-foreach scene $corner_scenes {
-  read_spef -corner $scene $flow_dir/6_4_eco.spef
-}
+read_extracted 6_4_eco
 report_corner_timing 6_4_eco
 report_cell_mix 6_4_eco

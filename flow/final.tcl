@@ -31,20 +31,11 @@ write_db $flow_dir/6_final.odb
 set physical_masters [concat $fill_masters $tap_master]
 write_verilog -remove_cells $physical_masters $flow_dir/6_final.v
 
-# write_spef only warns when nothing was extracted, and an old file would then
-# be read in its place
-file delete -force $flow_dir/6_final.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $flow_dir/6_final.spef
-
 # ------------------------------------------------------------------------------
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-foreach scene $corner_scenes {
-  read_spef -corner $scene $flow_dir/6_final.spef
-}
+read_extracted 6_final
 
 report_corner_timing 6_final
 

@@ -171,10 +171,13 @@ flow-ci: flow-check-design check-floorplan
 # Index-lane loop report
 # ------------------------------------------------------------------------------
 
-.PHONY: loop-report
+.PHONY: loop-report final-loop-report
 
 loop-report: $(FLOW_DIR)/5_3_detail_place.odb
 	$(call flow_run,5_3_loop,$(call flow_openroad,loop_report))
+
+final-loop-report: $(FLOW_DIR)/6_final.odb
+	$(call flow_run,6_final_loop,env LOOP_STAGE=6_final LOOP_SPEF=$(FLOW_DIR)/6_final.spef $(call flow_openroad,loop_report))
 
 # ------------------------------------------------------------------------------
 # Scan chains

@@ -150,6 +150,11 @@ unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -verbose
+
+# Hold repair on the global-route parasitics took about 15 s a pass here,
+# against a fraction of a second on the placement estimate, which is close
+# enough for the short paths that hold repair lengthens
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/6_2_check_placement.rpt
