@@ -98,10 +98,11 @@ if {[dict exists $latencies unclocked]} {
   puts $report "unclocked sinks: [llength [dict get $latencies unclocked]]"
 }
 
-# SLVT share of the standard cells
+# SLVT share of the standard cells, fill, decap and taps aside
 set counts [dict create L 0 R 0 SL 0]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] && ![regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
     dict incr counts $flavour
   }
 }
