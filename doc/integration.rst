@@ -17,8 +17,9 @@ and the fabric's AHB-Lite bus (north edge). The ports, packets and registers
 are given in the madoc_pal interface document, and the outline, pin sides and
 clocking in the madoc_pal specification, sections 7 and 8.
 
-The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC) are
-not yet built; section 5 lists what exists.
+A routed GDS, netlist and SPEF exist but are not signed off. The abstract
+views (LEF and Liberty at SS and FF) are not yet built; section 5 lists what
+exists.
 
 2. Clocks and resets
 ====================
@@ -27,7 +28,9 @@ not yet built; section 5 lists what exists.
 other. The macro's core clock tree is to land within 350 ps of insertion and
 80 ps of skew, to match the motion-search and entropy-coder neighbors, so the
 chip's tree should balance the macro's ``core_clk`` pin against those blocks'
-clock pins with that insertion in mind.
+clock pins with that insertion in mind. The first routed layout lands its
+registers and SRAMs between 236 and 291 ps at SS and between 156 and 209 ps
+at FF, with extracted wires.
 
 ``core_rst_n`` may assert at any time and is released inside the macro through
 its own synchronizer. The entropy coder must share the core reset, because a
@@ -75,5 +78,6 @@ the timing carries a 10% derate on them. The static IR-drop budget assumes
 pins are on M9; the chip-level drop and the macro's own add, so the macro's
 share of the 3% budget is to be agreed with the chip's power plan.
 
-At present the flow reaches detailed placement; the clock tree, routing and
-sign-off, and so the hand-off views, are open (see the README).
+At present the flow reaches a routed GDS with its netlist and SPEF
+(``build/flow/6_final.*``). Sign-off is open, and the abstract views are not
+written yet (see the README).
