@@ -121,6 +121,14 @@ modes     = ["shift"]
 input_ns  = [0.0, 1.100]
 output_ns = [0.0, 1.100]
 
+# In the functional mode the scan ports keep the SDC's 30% of their clock's
+# period, the shorter core clock's here, though only shift uses them.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
 # Scan ports take 30% of their chain's 10 ns shift period each way.
 [[timing.port]]
 name      = ["scan_*"]
