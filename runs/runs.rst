@@ -11,13 +11,13 @@ madoc_pal runs
 =======
 
 Every run of the flow that decided something is listed below, failed ones
-too. Timing is setup at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty,
-from estimated placement parasitics and ideal clocks up to P5, so it is an
-estimate; C1 has a built tree and global-route parasitics. Hold is before the
-clock tree and before hold repair up to P5, and at FF after repair for C1. Overflow is that of the
-global route made for the congestion map. No run has been routed, so there is
-no DRC count. Area is standard-cell area after synthesis. Each run has a
-record in this folder.
+too. Timing is setup at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty.
+Up to P5 it comes from estimated placement parasitics and ideal clocks, so it
+is an estimate; C1 and C2 have a built tree and placement or global-route
+parasitics, and R1 and R2 extracted parasitics. Hold is before the clock tree
+and before hold repair up to P5, and at FF after repair from C1 on. Overflow
+is that of the global route. Area is standard-cell area after synthesis. Each
+run has a record in this folder.
 
 .. table::
 
@@ -30,6 +30,9 @@ record in this folder.
    P4    a329154     ad31dcd            detail place  -8.9       -16.1       -25.8     0         --     17,102
    P5    ad31dcd     ad31dcd            detail place  +16.0      0           -26.3     0         --     17,050
    C1    a329154     8982d20            global route  -133.0     -1,160      -24.0     0         --     17,102
+   C2    ad31dcd     e13f16f            clock tree    +9.8       0           -52.5     --        --     17,050
+   R1    ad31dcd     497e1b7            detail route  -26.5      -678        -1.4      0         0      17,050
+   R2    ad31dcd     497e1b7            routed ECO    not done   --          --        --        --     17,050
    ====  ==========  =================  ============  =========  ==========  ========  ========  =====  =========
 
 The RTL column gives the commit whose ``rtl/`` the run synthesized; P3 took
@@ -45,3 +48,5 @@ and ``constraints/`` match the scripts that ran.
 - P5: ``p5_clean_checkout.rst``
 - S1 (scan chains on P4): ``s1_scan_stitch.rst``
 - C1 (clock tree and global route on P4): ``c1_clock_tree_global_route.rst``
+- C2 (clock tree rework): ``c2_clock_tree.rst``
+- R1 and R2 (routing, GDS, sign-off, routed ECO): ``r1_route_signoff.rst``
