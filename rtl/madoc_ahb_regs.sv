@@ -21,8 +21,10 @@ module madoc_ahb_regs (
 
   // core domain
   input  logic        core_clk,
+  input  logic        core_work_clk,
   input  logic        core_rst,
   input  logic        test_mode,
+  output logic        access_pending,
   output logic        ctrl_pause,
   output logic [15:0] lambda,
   output logic        tbl_we,
@@ -252,9 +254,12 @@ module madoc_ahb_regs (
     end
   end
 
+  // The block clock gate opens while the core side has an access to carry out
+  assign access_pending = (req_seen ^ ack_q) | execute_q | reply_q;
+
   // Held transfer, stable while the request toggle differs from the acknowledge
   madoc_clock_gate u_capture_gate (
-    .clk       (core_clk),
+    .clk       (core_work_clk),
     .enable    (start),
     .test_mode (test_mode),
     .gated_clk (capture_clk)
@@ -281,6 +286,8 @@ module madoc_ahb_regs (
   logic [2:0]  low_index;
   logic [3:0]  error_clear;
   logic [31:0] read_value;
+  logic        register_event;
+  logic        register_clk;
 
   assign low_index     = word_q[2:0];
   assign table_access  = word_q[9];
@@ -289,7 +296,18 @@ module madoc_ahb_regs (
   assign config_write  = write_now & config_access & drained;
   assign error_clear   = (write_now & ~table_access & (low_index == WORD_ERRORS)) ? access_wdata_q[3:0] : 4'd0;
 
-  always_ff @(posedge core_clk) begin
+  // Register clock
+  assign register_event = core_rst | execute_q | reply_q | result_done
+                        | cmd_orphan | cmd_overflow | cmd_type | sample_framing;
+
+  madoc_clock_gate u_register_gate (
+    .clk       (core_work_clk),
+    .enable    (register_event),
+    .test_mode (test_mode),
+    .gated_clk (register_clk)
+  );
+
+  always_ff @(posedge register_clk) begin
     if (core_rst) begin
       pause_q   <= 1'b0;
       errors_q  <= '0;
@@ -304,7 +322,7 @@ module madoc_ahb_regs (
   end
 
   // Configuration keeps its contents over either reset
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge register_clk) begin
     if (config_write & ~table_access) begin
       lambda_q <= access_wdata_q[15:0];
     end
@@ -333,7 +351,7 @@ module madoc_ahb_regs (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge register_clk) begin
     if (execute_q) begin
       core_error_q <= access_write_q & config_access & ~drained;
     end

@@ -66,11 +66,56 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
   assign rst = ~core_rst_n_sync;
 
   // ==========================================================================
+  // Block clock gate
+  // ==========================================================================
+
+  // Only the reset synchronizers, the register handshake and this gate's own
+  // hold counter run on core_clk. Every unit runs on core_work_clk, which
+  // stops when no input is offered and nothing is in flight. An input beat
+  // offered while the gate is shut opens it for the next edge, because the
+  // gate latches its enable while core_clk is low.
+  localparam logic [3:0] HOLD_CYCLES = 4'd15;
+
+  logic       core_work_clk;
+  logic       work;
+  logic       work_hold;
+  logic       access_pending;
+  logic       loader_ready;
+  logic       sequencer_cmd_ready;
+  logic       formatter_valid;
+  logic [3:0] outstanding;
+  logic [3:0] hold_q;
+
+  assign work = rst
+              | (smp_tvalid & loader_ready)
+              | (cmd_valid & sequencer_cmd_ready)
+              | formatter_valid
+              | (outstanding != 4'd0)
+              | access_pending;
+
+  // Pipelines behind the last result or access settle within the hold
+  always_ff @(posedge core_clk) begin
+    if (work) begin
+      hold_q <= HOLD_CYCLES;
+    end else if (work_hold) begin
+      hold_q <= hold_q - 4'd1;
+    end
+  end
+
+  assign work_hold = hold_q != 4'd0;
+
+  madoc_clock_gate u_work_gate (
+    .clk       (core_clk),
+    .enable    (work | work_hold),
+    .test_mode (test_mode),
+    .gated_clk (core_work_clk)
+  );
+
+  // ==========================================================================
   // Nets between units
   // ==========================================================================
 
   // samples and source banks
-  logic         loader_ready;
   logic         wr_valid;
   logic         wr_bank;
   logic [1:0]   wr_plane;
@@ -146,7 +191,6 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
   logic         ring_free;
 
   // commands and status
-  logic         sequencer_cmd_ready;
   logic         nbr_valid;
   logic [15:0]  nbr_sizes;
   logic [63:0]  nbr_above_y;
@@ -157,7 +201,6 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
   logic         result_done;
   logic         drained;
   logic         busy;
-  logic [3:0]   outstanding;
   logic         cmd_type_error;
   logic         cmd_overflow_error;
   logic         cmd_orphan_error;
@@ -213,7 +256,7 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
   // ==========================================================================
 
   madoc_stream_loader u_loader (
-    .clk                (core_clk),
+    .clk                (core_work_clk),
     .rst                (rst),
     .test_mode          (test_mode),
     .smp_tdata          (smp_tdata),
@@ -252,7 +295,7 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
   );
 
   madoc_source_banks u_source (
-    .clk         (core_clk),
+    .clk         (core_work_clk),
     .rst         (rst),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -294,7 +337,7 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
   // ==========================================================================
 
   madoc_sequencer #(.DISTANCE_LANES(DISTANCE_LANES)) u_sequencer (
-    .clk                (core_clk),
+    .clk                (core_work_clk),
     .rst                (rst),
     .test_mode          (test_mode),
     .cmd_data           (cmd_data),
@@ -360,7 +403,7 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
   );
 
   madoc_distance_array #(.DISTANCE_LANES(DISTANCE_LANES)) u_array (
-    .clk           (core_clk),
+    .clk           (core_work_clk),
     .rst           (rst),
     .test_mode     (test_mode),
     .tile_valid    (arr_req),
@@ -391,7 +434,7 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
   );
 
   madoc_centroid_update #(.DISTANCE_LANES(DISTANCE_LANES)) u_centroid (
-    .clk           (core_clk),
+    .clk           (core_work_clk),
     .rst           (rst),
     .test_mode     (test_mode),
     .near_valid    (near_valid),
@@ -435,7 +478,7 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
   // ==========================================================================
 
   madoc_map_banks u_map (
-    .clk       (core_clk),
+    .clk       (core_work_clk),
     .rst       (rst),
     .test_mode (test_mode),
     .scan_en   (scan_en),
@@ -502,7 +545,7 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
   logic [23:0]  cc_c_weighted;
 
   madoc_palette_sort u_palette (
-    .clk              (core_clk),
+    .clk              (core_work_clk),
     .rst              (rst),
     .test_mode        (test_mode),
     .job_valid        (job_valid),
@@ -541,7 +584,7 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
   );
 
   madoc_cache_coder u_cache (
-    .clk          (core_clk),
+    .clk          (core_work_clk),
     .rst          (rst),
     .test_mode    (test_mode),
     .nbr_valid    (nbr_valid),
@@ -613,7 +656,7 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
   logic [8:0]   tiles_written;
 
   madoc_index_control u_index_control (
-    .clk                (core_clk),
+    .clk                (core_work_clk),
     .rst                (rst),
     .test_mode          (test_mode),
     .rec_valid          (rec_valid),
@@ -682,7 +725,7 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
 
   // Lane r takes pixel row r of each tile and the top index from lane r - 1
   madoc_index_lane #(.LANE(0)) u_index_0 (
-    .clk           (core_clk),
+    .clk           (core_work_clk),
     .rst           (rst),
     .test_mode     (test_mode),
     .run           (lane_run),
@@ -717,7 +760,7 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
   );
 
   madoc_index_lane #(.LANE(1)) u_index_1 (
-    .clk           (core_clk),
+    .clk           (core_work_clk),
     .rst           (rst),
     .test_mode     (test_mode),
     .run           (lane_run),
@@ -752,7 +795,7 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
   );
 
   madoc_index_lane #(.LANE(2)) u_index_2 (
-    .clk           (core_clk),
+    .clk           (core_work_clk),
     .rst           (rst),
     .test_mode     (test_mode),
     .run           (lane_run),
@@ -787,7 +830,7 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
   );
 
   madoc_index_lane #(.LANE(3)) u_index_3 (
-    .clk           (core_clk),
+    .clk           (core_work_clk),
     .rst           (rst),
     .test_mode     (test_mode),
     .run           (lane_run),
@@ -822,7 +865,7 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
   );
 
   madoc_rank_cost_table u_rank_table (
-    .clk         (core_clk),
+    .clk         (core_work_clk),
     .rst         (rst),
     .test_mode   (test_mode),
     .tbl_we      (tbl_we),
@@ -842,10 +885,8 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
   // Result formatter
   // ==========================================================================
 
-  logic formatter_valid;
-
   madoc_result_formatter u_formatter (
-    .clk             (core_clk),
+    .clk             (core_work_clk),
     .rst             (rst),
     .test_mode       (test_mode),
     .fmt_valid       (fmt_valid),
@@ -905,8 +946,10 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
     .hrdata          (hrdata),
     .hresp           (hresp),
     .core_clk        (core_clk),
+    .core_work_clk   (core_work_clk),
     .core_rst        (rst),
     .test_mode       (test_mode),
+    .access_pending  (access_pending),
     .ctrl_pause      (ctrl_pause),
     .lambda          (lambda),
     .tbl_we          (tbl_we),

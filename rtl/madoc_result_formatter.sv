@@ -72,6 +72,38 @@ module madoc_result_formatter (
   assign tile_count = 9'd4 << (3'(fmt_header[18:17]) + 3'(fmt_header[20:19]));
 
   // ==========================================================================
+  // Unit clock
+  // ==========================================================================
+
+  // Between packets every register here holds its value, so the unit clock
+  // stops once the last beat has left and result_done has cleared.
+  typedef enum logic [2:0] {
+    IDLE,
+    SUMMARY,
+    MAP,
+    FREE,
+    PALETTE,
+    CACHE,
+    COST,
+    FINISH
+  } state_t;
+
+  state_t state;
+  logic   skid_valid;
+  logic   unit_busy;
+  logic   unit_clk;
+
+  assign unit_busy = rst | fmt_valid | (state != IDLE) | idx_done_valid
+                   | res_tvalid | skid_valid | result_done;
+
+  madoc_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_busy),
+    .test_mode (test_mode),
+    .gated_clk (unit_clk)
+  );
+
+  // ==========================================================================
   // Cost queue
   // ==========================================================================
 
@@ -104,7 +136,7 @@ module madoc_result_formatter (
     assign cost_c[e] = cost_c_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       cost_write <= '0;
     end else if (idx_done_valid) begin
@@ -112,7 +144,7 @@ module madoc_result_formatter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       cost_read <= '0;
     end else if (fmt_done) begin
@@ -126,18 +158,6 @@ module madoc_result_formatter (
   // State
   // ==========================================================================
 
-  typedef enum logic [2:0] {
-    IDLE,
-    SUMMARY,
-    MAP,
-    FREE,
-    PALETTE,
-    CACHE,
-    COST,
-    FINISH
-  } state_t;
-
-  state_t     state;
   logic [1:0] palette_beat;
   logic       beat_valid;
   logic       beat_last;
@@ -146,7 +166,7 @@ module madoc_result_formatter (
   logic       map_finished;
   logic [8:0] free_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       state <= IDLE;
     end else begin
@@ -193,7 +213,7 @@ module madoc_result_formatter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (state != PALETTE) begin
       palette_beat <= '0;
     end else if (beat_taken) begin
@@ -201,7 +221,7 @@ module madoc_result_formatter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (state != FREE) begin
       free_count <= '0;
     end else begin
@@ -239,7 +259,7 @@ module madoc_result_formatter (
 
   assign fm_req = read_open;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (state != MAP) begin
       read_tile <= '0;
       read_chroma <= !luma_valid;
@@ -256,7 +276,7 @@ module madoc_result_formatter (
   assign fm_plane = read_chroma;
   assign fm_addr = ring_base + read_tile[7:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       read_return <= '0;
     end else begin
@@ -282,7 +302,7 @@ module madoc_result_formatter (
     assign word_queue[e] = word_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       word_write <= '0;
       word_read <= '0;
@@ -296,7 +316,7 @@ module madoc_result_formatter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       words_ahead <= '0;
     end else begin
@@ -318,12 +338,12 @@ module madoc_result_formatter (
   logic [31:0] cost_c_total;
   logic        cost_total_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     cost_y_total <= luma_valid ? 32'(cost_y[cost_read[1:0]]) + 32'(cc_y_weighted) : '0;
     cost_c_total <= chroma_valid ? 32'(cost_c[cost_read[1:0]]) + 32'(cc_c_weighted) : '0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       cost_total_ready <= 1'b0;
     end else begin
@@ -375,7 +395,6 @@ module madoc_result_formatter (
 
   // res_tready reaches only the output register and the skid register, so
   // the rest of the formatter sees a registered ready.
-  logic        skid_valid;
   logic        skid_last;
   logic [63:0] skid_data;
   logic        output_free;
@@ -383,7 +402,7 @@ module madoc_result_formatter (
   assign output_free = !res_tvalid || res_tready;
   assign beat_taken = beat_valid && !skid_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       res_tvalid <= 1'b0;
     end else if (output_free) begin
@@ -391,14 +410,14 @@ module madoc_result_formatter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (output_free) begin
       res_tdata <= skid_valid ? skid_data : beat_data;
       res_tlast <= skid_valid ? skid_last : beat_last;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
     end else if (output_free) begin
@@ -408,14 +427,14 @@ module madoc_result_formatter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!output_free && beat_taken) begin
       skid_data <= beat_data;
       skid_last <= beat_last;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       result_done <= 1'b0;
     end else begin
