@@ -367,6 +367,37 @@ The clocks are asynchronous. Every crossing goes through ``madoc_sync`` or
 ``madoc_reset_sync``, with held data behind a synchronized toggle, and has a
 ``set_max_delay`` bound in the constraints.
 
+Every unit is clocked by ``core_work_clk``, the output of one block clock gate
+(``u_work_gate``) on ``core_clk``. Only the core-domain reset synchronizers,
+the core side of the register handshake and the gate's hold counter run on
+``core_clk`` itself, so the tree stops at its root when the block has no work.
+The unit and SRAM clock gates are placed below the block gate. The block gate
+is enabled in any cycle in which one of the terms below is true, and for 15
+cycles after the last of them, which lets the pipelines behind a result or a
+register access settle.
+
+.. table::
+
+   ========================  =================================================
+   Term                      Signal
+   ========================  =================================================
+   core reset                output of the core reset synchronizer
+   sample beat               ``smp_tvalid`` and the loader's ready register
+   command beat              ``cmd_valid`` and the sequencer's ready register
+   result beat               ``res_tvalid`` register of the formatter
+   candidates in flight      the sequencer's outstanding count is not 0
+   register access           request toggle after its synchronizer differs
+                             from the acknowledge, or an access in progress
+   ========================  =================================================
+
+The gate latches its enable while ``core_clk`` is low. A beat offered in the
+cycle after a closed edge therefore opens the gate for the next edge and is
+taken there, exactly as with a free clock, and no beat is lost. Note that the
+block gate is placed near the root of the tree, so its clock arrives ahead of
+the registers' mean and the paths from ``smp_tvalid`` and ``cmd_valid`` to its
+enable have less of the cycle than a register input. In shift mode
+``test_mode`` holds the gate open.
+
 7.2 Resets
 ----------
 
@@ -455,10 +486,11 @@ edge, ``core_clk`` near its centre and the test ports on its west half.
 Power is taken from three bench runs on the final netlist: full load (the
 workload), idle (clocks running, no candidates) and quarter load. Idle
 standard-cell power must be at most 15% of full load, and quarter load at most
-40%. These ratios come from clock gating and operand isolation alone: every
-unit's clock is gated when it has no work, every SRAM is clocked only when
-accessed, the rank-cost table is clocked only while written, and the array's
-accumulator inputs are isolated outside passes.
+40%. These ratios come from clock gating and operand isolation alone: the
+block clock gate of section 7.1 stops the whole core clock tree when the block
+has no work, every unit's clock is gated when it has no work, every SRAM is
+clocked only when accessed, the rank-cost table is clocked only while written,
+and the array's accumulator inputs are isolated outside passes.
 
 The power grid uses M8 and M9 for straps, with the supply pins on M9. Static IR
 drop is held within 3% per rail with 2.5 mW for each 256x128 macro and 1.5 mW
