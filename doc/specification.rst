@@ -370,11 +370,11 @@ The clocks are asynchronous. Every crossing goes through ``madoc_sync`` or
 Every unit is clocked by ``core_work_clk``, the output of one block clock gate
 (``u_work_gate``) on ``core_clk``. Only the core-domain reset synchronizers,
 the core side of the register handshake and the gate's hold counter run on
-``core_clk`` itself, so the tree stops at its root when the block has no work.
-The unit and SRAM clock gates are placed below the block gate. The block gate
-is enabled in any cycle in which one of the terms below is true, and for 15
-cycles after the last of them, which lets the pipelines behind a result or a
-register access settle.
+``core_clk`` itself, so every clock behind the gate stops when the block has
+no work. The unit and SRAM clock gates are placed below the block gate. The
+block gate is enabled in any cycle in which one of the terms below is true, and
+for 15 cycles after the last of them, which lets the pipelines behind a result
+or a register access settle.
 
 .. table::
 
