@@ -114,3 +114,26 @@ proc report_stage_timing {name} {
   set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps" $name $wns $tns]
 }
+
+# ------------------------------------------------------------------------------
+# Clock network
+# ------------------------------------------------------------------------------
+
+# The instance at the head of a clock net's branch: the clock gate whose
+# output feeds it through buffers and inverters, or "port" for a net fed
+# straight from a clock port. Moving a clock pin between branches of the same
+# head leaves the logic unchanged; moving it to another head would not.
+proc clock_branch_head {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return port
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      BUF*    { set net [[$inst findITerm A] getNet] }
+      INV*    { set net [[$inst findITerm A] getNet] }
+      default { return $inst }
+    }
+  }
+}

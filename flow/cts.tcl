@@ -45,10 +45,25 @@ proc split_sinks {sinks max_sinks max_span} {
 # below it, and its registers would see several stages more than ungated ones.
 # Each gate is cloned instead, one clone for each compact group of its
 # registers, and every clone sits among its group as a leaf of the one tree.
+# A gate that feeds other gates is a trunk gate, such as the block clock gate
+# that stops the whole tree when there is no work. It stays one cell, placed
+# among its loads, and the tree below it is built like a root's, so that it
+# stops every buffer when closed.
 set gates {}
+set trunk_gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+    set feeds_gate 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set feeds_gate 1
+      }
+    }
+    if {$feeds_gate} {
+      lappend trunk_gates $inst
+    } else {
+      lappend gates $inst
+    }
   }
 }
 
@@ -93,11 +108,33 @@ foreach gate $gates {
     incr index
   }
 }
-puts "clock gates [llength $gates], clones $clone_count"
+puts "clock gates [llength $gates], clones $clone_count, trunk gates [llength $trunk_gates]"
+
+# A trunk gate stands at the mean of its loads, where the tree below it starts
+set trunk_nets {}
+foreach gate $trunk_gates {
+  set net [[$gate findITerm GCLK] getNet]
+  lappend trunk_nets [$net getName]
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      incr count
+    }
+  }
+  $gate setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+  $gate setPlacementStatus PLACED
+  $gate swapMaster [$db findMaster $trunk_gate_master]
+  puts "trunk gate [$gate getName] drives $count loads"
+}
 
 # Each gate drives its group directly, so its size follows the group
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $trunk_gates $inst] < 0} {
     set count [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
     foreach {limit size} $gate_sizes {
       if {$count <= $limit} {
@@ -133,15 +170,16 @@ foreach inst [$block getInsts] {
     set pin  [$inst findITerm clk]
     set net  [$pin getNet]
     set gate [[$net getFirstOutput] getInst]
+    set sram_head($gate) [clock_branch_head [[$gate findITerm CLK] getNet]]
     lappend sram_clock_pins $pin $net $gate
     $pin disconnect
     [$gate findITerm CLK] disconnect
   }
 }
 
-# Only the two root nets are built, so the gates stay leaf drivers with no
-# buffers below them
-clock_tree_synthesis -clk_nets {core_clk hclk} \
+# Only the two root nets and the trunk gates' nets are built, so the other
+# gates stay leaf drivers with no buffers below them
+clock_tree_synthesis -clk_nets [concat {core_clk hclk} $trunk_nets] \
   -root_buf $tree_root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_diameter \
@@ -206,7 +244,7 @@ foreach master [concat $tree_root_buffer $tree_buffers] {
         && [get_name [get_property [get_pins -of_objects $cell -filter "direction == output"] clocks]] eq $sram_clock} {
       lassign [$inst getLocation] x y
       lappend taps [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-        [get_pins -of_objects $cell -filter "direction == output"] $net $inst]
+        [get_pins -of_objects $cell -filter "direction == output"] $net $inst [clock_branch_head $net]]
     }
   }
 }
@@ -216,14 +254,16 @@ foreach tap $taps {
   dict set tap_pins [lindex $tap 3] [lindex $tap 2]
 }
 
-proc taps_within {taps inst reach} {
+# Only taps below the same head (clock gate or port) are offered, so that no
+# leaf is moved across the block clock gate
+proc taps_within {taps inst reach head} {
   global dbu
   lassign [$inst getLocation] x y
   set x [expr {double($x) / $dbu}]
   set y [expr {double($y) / $dbu}]
   set near {}
   foreach tap $taps {
-    if {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y) <= $reach} {
+    if {[lindex $tap 5] eq $head && abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y) <= $reach} {
       lappend near $tap
     }
   }
@@ -252,7 +292,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set own [expr {$mean - [rise_arrival [dict get $tap_pins $parent]]}]
     set best ""
     set best_miss [expr {abs($mean - $median) - $balance_gain}]
-    foreach tap [taps_within $taps $inst $balance_reach] {
+    foreach tap [taps_within $taps $inst $balance_reach [clock_branch_head $parent]] {
       set net [lindex $tap 3]
       if {$net eq $parent || [lindex $tap 4] eq $inst} {
         continue
@@ -277,6 +317,73 @@ lassign [median_arrival [leaf_groups]] median earliest latest
 puts [format "leaf balance: median %.1f ps, span %.1f to %.1f ps" $median $earliest $latest]
 
 # ------------------------------------------------------------------------------
+# Free registers
+# ------------------------------------------------------------------------------
+
+# The few registers ahead of the block clock gate (reset and handshake
+# synchronizers, the wake logic) hang on the short tree above it, and land a
+# gate and a whole tree ahead of the rest. Each of their leaf nets gets delay
+# buffers beside its registers, one a round, while their mean arrival lies
+# more than the window ahead of the median.
+set free_groups [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set clocks [get_property $pin clocks]
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {[llength $clocks] == 1 && [get_name $clocks] eq "core_clk"
+      && ![[[$db_pin getInst] getMaster] isBlock]
+      && [clock_branch_head [$db_pin getNet]] eq "port"} {
+    dict lappend free_groups [[$db_pin getNet] getName] $pin
+  }
+}
+set free_master [$db findMaster $free_delay_buffer]
+set free_nets [dict create]
+dict for {name pins} $free_groups {
+  dict set free_nets $name [$block findNet $name]
+}
+for {set stage 1} {$stage <= $free_delay_stages} {incr stage} {
+  estimate_parasitics -placement
+  set added 0
+  dict for {name pins} $free_groups {
+    set arrivals [lmap pin $pins {rise_arrival $pin}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$mean >= $median - $balance_window} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set net  [dict get $free_nets $name]
+    set next [odb::dbNet_create $block "free_clock_${name}_$stage"]
+    $next setSigType CLOCK
+    set delay [odb::dbInst_create $block $free_master "free_clock_delay_${name}_$stage"]
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $next
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $next
+    }
+    $delay setLocation [expr {round($x / [llength $pins])}] [expr {round($y / [llength $pins])}]
+    $delay setPlacementStatus PLACED
+    dict set free_nets $name $next
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+}
+estimate_parasitics -placement
+dict for {name pins} $free_groups {
+  set arrivals [lmap pin $pins {rise_arrival $pin}]
+  puts [format "free registers on %s: %d, mean %.1f ps after %d rounds" $name [llength $pins] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [expr {$stage - 1}]]
+}
+
+# ------------------------------------------------------------------------------
 # SRAM clocks
 # ------------------------------------------------------------------------------
 
@@ -298,7 +405,7 @@ foreach {pin net gate} $sram_clock_pins {
   $gate swapMaster $sram_gate_master_db
   set sram_pin [dict get $sram_clock_inputs [$pin getInst]]
   set gate_clock [$gate findITerm CLK]
-  set near [taps_within $taps $gate $sram_tap_reach]
+  set near [taps_within $taps $gate $sram_tap_reach $sram_head($gate)]
   if {[llength $near] == 0} {
     error "no clock tree tap within $sram_tap_reach um of [$gate getName]"
   }

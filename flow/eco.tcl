@@ -24,8 +24,9 @@ report_corner_timing 6_4_eco_before
 # The stage passes the routed database on unchanged when nothing misses
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "6_4_eco: setup %.1f ps, hold %.1f ps before" $setup_worst $hold_worst]
-if {$setup_worst < 0 || $hold_worst < 0} {
+set slew_misses [sta::max_slew_violation_count]
+puts [format "6_4_eco: setup %.1f ps, hold %.1f ps, %d slew misses before" $setup_worst $hold_worst $slew_misses]
+if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses > 0} {
   remove_fillers
 
   # Cells already placed stay locked, so only new and resized cells move
@@ -47,6 +48,11 @@ if {$setup_worst < 0 || $hold_worst < 0} {
   }
 
   global_route -start_incremental
+
+  # Slew and load first, with test mode free so that its net is repaired too
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin $eco_setup_margin -verbose
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
   detailed_placement

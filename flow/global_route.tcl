@@ -20,9 +20,9 @@ apply_dont_use
 
 # Near the SRAMs the tree has only late leaves, and its upper taps lie far
 # away, so the SRAMs landed 10 to 90 ps after the registers. Each SRAM gate
-# gets a branch of its own from the root buffer instead. The branch buffer
-# stands beside the root, so the root net stays short, and delay buffers are
-# added beside the gate while its SRAM lands early of the target.
+# gets a branch of its own from the root buffer of its tree instead. The
+# branch buffer stands beside the root, so the root net stays short, and delay
+# buffers are added beside the gate while its SRAM lands early of the target.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set_wire_rc -clock -layer $tree_wire_layer
@@ -45,15 +45,33 @@ proc sram_target {} {
   return [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - $sram_clock_lead}]
 }
 
+# The branches start at the root buffer of the tree that the SRAM gates hang
+# on: below the block clock gate, so that it still stops them
+set heads {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    lappend heads [clock_branch_head [[$gate findITerm CLK] getNet]]
+  }
+}
+set heads [lsort -unique $heads]
+if {[llength $heads] != 1} {
+  error "the SRAM gates hang below [llength $heads] heads, not one"
+}
+if {$heads eq "port"} {
+  set head_net [[$block findBTerm $sram_clock] getNet]
+} else {
+  set head_net [[$heads findITerm GCLK] getNet]
+}
 set root_net ""
-foreach iterm [[[$block findBTerm $sram_clock] getNet] getITerms] {
+foreach iterm [$head_net getITerms] {
   if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
     set root_buffer [$iterm getInst]
     set root_net [[$root_buffer findITerm Y] getNet]
   }
 }
 if {$root_net eq ""} {
-  error "no root buffer on $sram_clock"
+  error "no root buffer on [$head_net getName]"
 }
 
 set branch_master [$db findMaster $sram_branch_buffer]

@@ -121,19 +121,31 @@ dict for {clock chain_ids} $chain_plan {
       [snake [lrange $strip $half end] $band 0]]
 
     # The flop nearest the end that is clocked straight from the port, and is
-    # no synchronizer's first stage, moves to the end. OpenSTA leaves flops
-    # behind a clock gate held open by SE untimed, and scan_out with them.
+    # no synchronizer's first stage, moves to the end: the flow's timer leaves
+    # a flop behind a clock gate held open by SE untimed, and scan_out with it.
+    # Behind the block clock gate only a few flops are free, and a chain far
+    # from them ends on its last flop that is no first stage; sign-off times
+    # that gated end.
     set tail [expr {[llength $order] - 1}]
+    set fallback -1
     while {$tail >= 0} {
       set candidate [lindex $order $tail]
-      set clock_net [[$candidate findITerm CLK] getNet]
-      if {[llength [$clock_net getBTerms]] > 0 && ![string match $first_stage [$candidate getName]]} {
-        break
+      if {![string match $first_stage [$candidate getName]]} {
+        if {$fallback < 0} {
+          set fallback $tail
+        }
+        set clock_net [[$candidate findITerm CLK] getNet]
+        if {[llength [$clock_net getBTerms]] > 0} {
+          break
+        }
       }
       incr tail -1
     }
     if {$tail < 0} {
-      error "chain $chain has no ungated flop to end on"
+      set tail $fallback
+    }
+    if {$tail < 0} {
+      error "chain $chain has no flop to end on that is no synchronizer's first stage"
     }
     set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
 
@@ -152,7 +164,16 @@ dict for {clock chain_ids} $chain_plan {
 lassign $out_buffer buffer_name buffer_in buffer_out
 set buffer_master [$db findMaster $buffer_name]
 dict for {chain plan} $chains {
-  set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+  # The port reaches its first flop through a buffer placed at the port
+  set in_port  [$block findBTerm scan_in\[$chain\]]
+  set in_net   [odb::dbNet_create $block scan_in_buffered_$chain]
+  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  [$in_buffer findITerm $buffer_in]  connect [$in_port getNet]
+  [$in_buffer findITerm $buffer_out] connect $in_net
+  set in_box [$in_port getBBox]
+  $in_buffer setLocation [$in_box xMin] [$in_box yMin]
+  $in_buffer setPlacementStatus PLACED
+  set previous $in_net
   foreach inst [dict get $plan flops] {
     set scan_in_pin [$inst findITerm SI]
     $scan_in_pin disconnect

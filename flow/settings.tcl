@@ -135,17 +135,27 @@ set tree_cluster_size           30
 set tree_cluster_diameter       50
 
 # Clock gates are cloned into groups that one gate drives without a buffer,
-# and sized by the group's register count
-set gate_group_sinks            32
-set gate_group_span             40
+# and sized by the group's register count. Groups of up to 32 registers on
+# ICGx4 gave 162 register clock pins 80.5 ps of slew at TT (run R1), against
+# 60 ps; groups of at most 24 on ICGx5 leave room.
+set gate_group_sinks            24
+set gate_group_span             36
 #                               sinks  master
 set gate_sizes {
-                                8      ICGx1_ASAP7_75t_SL
-                                16     ICGx2_ASAP7_75t_SL
-                                28     ICGx3_ASAP7_75t_SL
-                                36     ICGx4_ASAP7_75t_SL
+                                6      ICGx1_ASAP7_75t_SL
+                                12     ICGx2_ASAP7_75t_SL
+                                18     ICGx3_ASAP7_75t_SL
                                 1000   ICGx5_ASAP7_75t_SL
 }
+
+# A gate that feeds gates (the block clock gate) drives the root buffer of
+# the tree below it
+set trunk_gate_master           ICGx5_ASAP7_75t_SL
+
+# Registers ahead of the block clock gate get up to this many delay buffers
+# on their clock, one a round, to land within the window of the median
+set free_delay_buffer           BUFx2_ASAP7_75t_L
+set free_delay_stages           24
 
 # Leaf drivers outside the window around the median arrival move to a tap
 # that brings them at least the gain closer

@@ -51,6 +51,14 @@ read_slang --threads $thread_count --keep-hierarchy --ignore-assertions --top $d
 setattr -unset init
 hierarchy -check -top $design_name
 
+# Unpacked arrays of registers come from the reader as memories. Mapped here,
+# each element becomes a register named as in the RTL (delta_a_q[3][5]);
+# left to synthesis, memory sharing first widens them to a few wide words and
+# the register names no longer follow the RTL's elements and bits.
+proc
+memory_collect
+memory_map
+
 # ------------------------------------------------------------------------------
 # Units kept apart
 # ------------------------------------------------------------------------------
