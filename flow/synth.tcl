@@ -55,7 +55,7 @@ hierarchy -check -top $design_name
 # each element becomes a register named as in the RTL (delta_a_q[3][5]);
 # left to synthesis, memory sharing first widens them to a few wide words and
 # the register names no longer follow the RTL's elements and bits.
-proc
+yosys proc
 memory_collect
 memory_map
 
