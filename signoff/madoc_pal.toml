@@ -48,6 +48,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
+# The last-column and last-row bounds of the loader and the sequencer load
+# {select, 0} + (2 << size) - 1, which is always odd, and have no reset, so
+# synthesis replaces bit 0 of each by a constant 1.
+[[retimed]]
+registers = ["u_loader.col_last_q[0]", "u_loader.row_last_q[0]",
+             "u_sequencer.col_last_q[0]", "u_sequencer.row_last_q[0]"]
+reason    = "bit 0 of each tile bound only ever loads 1 and has no reset; synthesis keeps the constant"
+
 # ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
