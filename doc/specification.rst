@@ -395,10 +395,10 @@ or a register access settle.
 The gate latches its enable while ``core_clk`` is low. A beat offered in the
 cycle after a closed edge therefore opens the gate for the next edge and is
 taken there, exactly as with a free clock, and no beat is lost. Note that the
-block gate is placed near the root of the tree, so its clock arrives ahead of
-the registers' mean and the paths from ``smp_tvalid`` and ``cmd_valid`` to its
-enable have less of the cycle than a register input. In shift mode
-``test_mode`` holds the gate open.
+block gate stands at the top of the tree (section 8.4), so its clock arrives
+ahead of the registers' mean and the paths from ``smp_tvalid`` and
+``cmd_valid`` to its enable have less of the cycle than a register input. In
+shift mode ``test_mode`` holds the gate open.
 
 7.2 Resets
 ----------
@@ -485,16 +485,23 @@ edge, ``core_clk`` near its centre and the test ports on its west half.
 8.4 Clock tree
 --------------
 
-Each clock gate of the RTL is cloned after placement, one clone for each
-compact group of at most 32 of its registers within 40 um, and each clone is
-placed among its group and sized by it. The tree is built over the two root
-nets only, so every clone is a leaf driver with no buffer below it, the same
-as the tree's own leaf buffers. Leaves that land more than 20 ps from the
-median register are moved to other taps. Each SRAM's clock gate is fed by a
-branch of its own from the root buffer, timed to land 20 ps ahead of the
-median register, which gives the SRAM inputs part of their 50 ps hold. The
-limits are 350 ps of insertion and 80 ps of skew over every sink, SRAMs
-included, at SS and FF.
+The block clock gate of section 7.1 is kept as one cell (a trunk gate), placed
+at the mean position of its loads, and the tree below it is built like a root's:
+when it closes, every buffer below it stops. Above it, ``core_clk`` has a short
+tree of its own to the trunk gate and to the few free registers; the tree
+builder delays their branch to the same latency as the rest. No clock pin is
+ever moved across the trunk gate.
+
+Each unit clock gate of the RTL is cloned after placement, one clone for each
+compact group of at most 24 of its registers within 36 um, and each clone is
+placed among its group and sized by it. The tree below the trunk gate is built
+down to these clones, so every clone is a leaf driver with no buffer below it,
+the same as the tree's own leaf buffers. Leaves that land more than 20 ps from
+the median register are moved to other taps below the same gate. Each SRAM's
+clock gate is fed by a branch of its own from the root buffer below the trunk
+gate, timed to land 20 ps ahead of the median register, which gives the SRAM
+inputs part of their 50 ps hold. The limits are 350 ps of insertion and 80 ps
+of skew over every sink, SRAMs included, at SS and FF.
 
 9. Power
 ========
