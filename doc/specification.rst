@@ -485,12 +485,12 @@ edge, ``core_clk`` near its centre and the test ports on its west half.
 8.4 Clock tree
 --------------
 
-The block clock gate of section 7.1 is kept as one cell (a trunk gate), placed
-at the mean position of its loads, and the tree below it is built like a root's:
-when it closes, every buffer below it stops. Above it, ``core_clk`` has a short
-tree of its own to the trunk gate and to the few free registers; the tree
-builder delays their branch to the same latency as the rest. No clock pin is
-ever moved across the trunk gate.
+The block clock gate of section 7.1 is kept as one cell (a trunk gate), left
+where placement put it beside the logic of its enable, and the tree below it
+is built like a root's: when it closes, every buffer below it stops.
+Above it, ``core_clk`` has a short tree of its own to the trunk gate and to the
+few free registers; the tree builder delays their branch to the same latency
+as the rest. No clock pin is ever moved across the trunk gate.
 
 Each unit clock gate of the RTL is cloned after placement, one clone for each
 compact group of at most 24 of its registers within 36 um, and each clone is

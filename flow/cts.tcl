@@ -110,26 +110,18 @@ foreach gate $gates {
 }
 puts "clock gates [llength $gates], clones $clone_count, trunk gates [llength $trunk_gates]"
 
-# A trunk gate stands at the mean of its loads, where the tree below it starts
+# A trunk gate keeps the place that placement gave it, beside the logic of
+# its enable. Its clock arrives a whole tree ahead of the registers, so the
+# enable from cmd_valid and smp_tvalid has the least time of any input path.
+# Moved to the mean of its loads (run R3a), the gate missed that enable by
+# 86.5 ps, 52.6 ps of it in the wire into ENA; beside the clock pin it would
+# lie farther still from the input pins on the west edge.
 set trunk_nets {}
 foreach gate $trunk_gates {
   set net [[$gate findITerm GCLK] getNet]
   lappend trunk_nets [$net getName]
-  set x 0.0
-  set y 0.0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] ne $gate} {
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      set x [expr {$x + $load_x}]
-      set y [expr {$y + $load_y}]
-      incr count
-    }
-  }
-  $gate setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
-  $gate setPlacementStatus PLACED
   $gate swapMaster [$db findMaster $trunk_gate_master]
-  puts "trunk gate [$gate getName] drives $count loads"
+  puts "trunk gate [$gate getName] drives [expr {[llength [$net getITerms]] - 1}] loads"
 }
 
 # Each gate drives its group directly, so its size follows the group

@@ -51,14 +51,6 @@ read_slang --threads $thread_count --keep-hierarchy --ignore-assertions --top $d
 setattr -unset init
 hierarchy -check -top $design_name
 
-# Unpacked arrays of registers come from the reader as memories. Mapped here,
-# each element becomes a register named as in the RTL (delta_a_q[3][5]);
-# left to synthesis, memory sharing first widens them to a few wide words and
-# the register names no longer follow the RTL's elements and bits.
-yosys proc
-memory_collect
-memory_map
-
 # ------------------------------------------------------------------------------
 # Units kept apart
 # ------------------------------------------------------------------------------
@@ -70,7 +62,30 @@ setattr -mod -set keep_hierarchy 1 $design_name/c:* %M
 # Generic synthesis
 # ------------------------------------------------------------------------------
 
-synth -top $design_name -flatten -run :fine -extra-map $carry_map
+# The coarse steps of synth, with memory sharing told not to widen: unpacked
+# arrays of registers come from the reader as memories, and widened, their
+# elements were mapped as a few wide words (delta_a_q[0][0..31]), so that
+# register names no longer followed the RTL's elements and bits. Mapping the
+# memories ahead of synthesis kept the names too, but its netlist placed with
+# a setup WNS of -57.6 ps against +9.9 ps for this one (runs R3a and R3).
+synth -top $design_name -flatten -run :coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
 synth -top $design_name -run fine: -noabc -extra-map $carry_map
 chformal -remove
 opt -purge
