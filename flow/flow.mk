@@ -167,6 +167,12 @@ check-floorplan: $(FLOW_DIR)/2_floorplan.odb $(FLOW_PLACED_ODB)
 
 flow-ci: flow-check-design check-floorplan
 
+# The outline that the floorplan's targets give from the scan netlist
+.PHONY: scan-outline
+
+scan-outline: $(FLOW_DIR)/4_scan.odb
+	$(call flow_run,4_scan_outline,$(call flow_openroad,scan_outline))
+
 # ------------------------------------------------------------------------------
 # Index-lane loop report
 # ------------------------------------------------------------------------------
