@@ -23,6 +23,12 @@ FF. It holds eight SRAM macros and about 140,000 placed cells (section 4.7).
 Its ports, packets and registers are given in the madoc_pal interface
 document.
 
+The RTL is frozen at commit ``eef449e`` (the block clock gate of section 7.1),
+the RTL of implementation run R3. A later change to ``rtl/`` is made with its
+reason in its commit and in the run records, and goes through synthesis,
+layout and the whole sign-off run again, or through an ECO on the layout that
+``signoff`` proves equal to the new RTL.
+
 2. Workload
 ===========
 

@@ -142,6 +142,90 @@ for {set stage 1} {$stage <= $sram_branch_stages} {incr stage} {
   }
   set branches $longer
 }
+
+# ------------------------------------------------------------------------------
+# Early leaves
+# ------------------------------------------------------------------------------
+
+# After the tree of run R3, 22,389 of 22,573 register clock pins of core_clk
+# arrived between 420 and 500 ps at this estimate, and 47 on one leaf buffer
+# near the trunk gate at 330 ps, which alone set the skew. Every leaf net
+# whose registers' mean arrival lies more than the window ahead of the median
+# gets delay buffers beside its registers, one a round. The buffers go
+# between the leaf net and the clock pins, so no pin changes branch.
+proc register_clock_groups {} {
+  global sram_clock
+  set groups [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clocks [get_property $pin clocks]
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[llength $clocks] == 1 && [get_name $clocks] eq $sram_clock
+        && ![[[$db_pin getInst] getMaster] isBlock]} {
+      dict lappend groups [[$db_pin getNet] getName] $pin
+    }
+  }
+  return $groups
+}
+
+proc mean_arrival {pins} {
+  set arrivals [lmap pin $pins {rise_arrival $pin}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+estimate_parasitics -placement
+set early_median [expr {[sram_target] + $sram_clock_lead}]
+set early_groups [dict create]
+dict for {name pins} [register_clock_groups] {
+  if {[mean_arrival $pins] < $early_median - $balance_window} {
+    dict set early_groups $name $pins
+  }
+}
+puts [format "early leaves: median %.1f ps, %d leaf nets more than %d ps ahead" \
+  $early_median [dict size $early_groups] $balance_window]
+set early_all $early_groups
+set early_count [dict create]
+set early_master [$db findMaster $free_delay_buffer]
+set early_nets [dict create]
+dict for {name pins} $early_groups {
+  dict set early_nets $name [$block findNet $name]
+}
+for {set stage 1} {$stage <= $free_delay_stages && [dict size $early_groups] > 0} {incr stage} {
+  set still [dict create]
+  dict for {name pins} $early_groups {
+    if {$stage > 1 && [mean_arrival $pins] >= $early_median - $balance_window} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set net  [dict get $early_nets $name]
+    set next [odb::dbNet_create $block "early_clock_${name}_$stage"]
+    $next setSigType CLOCK
+    set delay [odb::dbInst_create $block $early_master "early_clock_delay_${name}_$stage"]
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $next
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $next
+    }
+    $delay setLocation [expr {round($x / [llength $pins])}] [expr {round($y / [llength $pins])}]
+    $delay setPlacementStatus PLACED
+    dict set early_nets $name $next
+    dict incr early_count $name
+    dict set still $name $pins
+  }
+  set early_groups $still
+  estimate_parasitics -placement
+}
+dict for {name pins} $early_all {
+  puts [format "early leaf %s: %d registers at %.1f ps after %d buffers" $name [llength $pins] \
+    [mean_arrival $pins] [dict get $early_count $name]]
+}
 detailed_placement
 
 # ------------------------------------------------------------------------------
