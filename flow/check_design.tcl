@@ -66,7 +66,8 @@ check_setup -verbose > $setup_report
 
 # OpenSTA drops the rising arc of an ICG whose SE is held at 1, so in shift the
 # registers, SRAMs and clock gates behind clock gates look unconstrained here,
-# and so do registers fed only by them, while sign-off times them all. Those
+# and so do registers and output ports fed only by them, while sign-off times
+# them all. Those
 # endpoints are counted apart and any other fails.
 proc clock_pin_of {inst} {
   set pin [get_pins -of_objects $inst -filter "is_register_clock == 1"]
@@ -111,7 +112,12 @@ proc untimed_by_clock_gate {pin} {
   if {[behind_clock_gate [get_cells -of_objects $pin]]} {
     return 1
   }
-  set sources [get_fanin -to $pin -startpoints_only -flat]
+  return [fed_by_clock_gates $pin]
+}
+
+# A pin or output port whose every start point is behind a clock gate
+proc fed_by_clock_gates {sink} {
+  set sources [get_fanin -to $sink -startpoints_only -flat]
   if {![llength $sources]} {
     return 0
   }
@@ -128,10 +134,20 @@ set gated 0
 set open_lines {}
 foreach line [split [string trim [exec cat $setup_report]] "\n"] {
   set name [string trim $line]
-  if {$mode eq "shift" && [string match "  *" $line] && [llength [get_pins -quiet $name]] == 1 &&
-      [untimed_by_clock_gate [get_pins $name]]} {
-    incr gated
-    continue
+  # Output ports count too: behind the block clock gate, every output
+  # register is gated
+  if {$mode eq "shift" && [string match "  *" $line]} {
+    if {[llength [get_pins -quiet $name]] == 1} {
+      set untimed [untimed_by_clock_gate [get_pins $name]]
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+      set untimed [fed_by_clock_gates [get_ports $name]]
+    } else {
+      set untimed 0
+    }
+    if {$untimed} {
+      incr gated
+      continue
+    }
   }
   if {$name ne "" && ![regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$} $name]} {
     lappend open_lines $name
