@@ -28,9 +28,17 @@ exists.
 other. The macro's core clock tree is to land within 350 ps of insertion and
 80 ps of skew, to match the motion-search and entropy-coder neighbors, so the
 chip's tree should balance the macro's ``core_clk`` pin against those blocks'
-clock pins with that insertion in mind. The first routed layout lands its
-registers and SRAMs between 236 and 291 ps at SS and between 156 and 209 ps
-at FF, with extracted wires.
+clock pins with that insertion in mind. The routed layout of the frozen RTL
+(run R3) lands its registers and SRAMs between 313.9 and 406.2 ps at SS and
+between 216.0 and 277.4 ps at FF, with extracted wires, which misses the
+350 ps and 80 ps at SS (the run records say why). The first routed layout,
+before the block clock gate, landed them between 236 and 291 ps at SS.
+
+The core clock passes one block clock gate at the top of the macro's tree.
+When the block has no work the whole tree below it stops; ``smp_tvalid`` and
+``cmd_valid`` open it combinationally, so a beat offered while it is shut is
+taken at the next edge, as with a free clock. Those two inputs are timed
+into the gate's enable as well as into registers, within the budgets below.
 
 ``core_rst_n`` may assert at any time and is released inside the macro through
 its own synchronizer. The entropy coder must share the core reset, because a

@@ -19,7 +19,7 @@ results go to the entropy coder.
 
 The block is hardened flat as one ASAP7 macro, ``madoc_pal``, and closed at
 900 MHz (1.111 ns) at the SS corner, 0.63 V and 100 C, with hold also closed at
-FF. It holds eight SRAM macros and about 140,000 placed cells (section 4.7).
+FF. It holds eight SRAM macros and about 139,000 placed cells (section 4.7).
 Its ports, packets and registers are given in the madoc_pal interface
 document.
 
@@ -276,9 +276,10 @@ The requirements planned about 50,000 placed cells at four distance lanes. The
 first synthesis at four lanes, the smallest count, gave about 127,000 mapped
 cells and 22,600 flops, with 17,000 um2 of standard-cell area. The planned size
 is therefore corrected to the measured one, and ``DISTANCE_LANES`` stays at 4.
-No function was cut. After the clock tree (with its gate clones), hold repair
-and routing the layout holds 140,130 cells, fill, decap and taps aside, of
-which about 15,000 are hold buffers. The largest units are listed below, from
+No function was cut. With the frozen RTL, synthesis gives 126,916 cells (run
+R3); after the clock tree (with its gate clones), hold repair and routing the
+layout holds 139,082 cells, fill, decap and taps aside, of which about 14,300
+are hold buffers. The largest units are listed below, from
 the synthesis report of the run recorded as P4.
 
 .. table::
