@@ -70,7 +70,8 @@
       "+test=reset_ahb",
       "+test=idle",
       "+test=quarter +superblocks=2",
-      "+test=degenerate"
+      "+test=degenerate",
+      "+test=wake"
     ]
   },
   "spec": "doc/specification.rst",

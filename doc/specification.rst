@@ -563,6 +563,9 @@ header's neighbor packet has not been sent. Its runs are listed below.
    quarter             candidates at a quarter of the workload rate (power)
    degenerate          one color, uniform chroma, two colors, ties, empty and
                        duplicate clusters, full cache hits
+   wake                each sample beat and each header offered after an idle gap
+                       of 0 to 24 cycles, across the block clock gate's hold, with
+                       the last result beat held back 0 to 24 cycles
    ==================  =============================================================
 
 The largest figure of the four throughput runs must be at most 14,700 cycles.

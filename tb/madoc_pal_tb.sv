@@ -26,6 +26,8 @@ module madoc_pal_tb;
   localparam int  MAX_ERRORS           = 8;
   localparam int  STALL_LIMIT          = 40000;
   localparam int  AHB_QUEUE            = 2 * CONFIG_WORDS + 8;
+  localparam int  WAKE_GAPS            = 25;
+  localparam int  WAKE_STALL_STRIDE    = 11;
 
   localparam real HCLK_PERIOD          = 2.5;
   localparam real HCLK_OFFSET          = 0.37;
@@ -138,6 +140,7 @@ module madoc_pal_tb;
   bit     random_ready;
   bit     random_valid;
   bit     quarter_pace;
+  bit     wake_pace;
   bit     print_figure;
   int     error_count;
   bit     run_over;
@@ -272,6 +275,7 @@ module madoc_pal_tb;
   int  superblock_end_cycle [MAX_SUPERBLOCKS];
 
   int  ready_stall;
+  int  result_stall;
   logic [31:0] random_state;
 
   function automatic logic [31:0] next_random();
@@ -300,6 +304,7 @@ module madoc_pal_tb;
     results_since_reset = 0;
     result_hold         = 1'b0;
     ready_stall         = 0;
+    result_stall        = 0;
     traffic_start_cycle = core_cycle;
     last_progress_cycle = core_cycle;
     for (int k = 0; k < MAX_CANDIDATES; k++)
@@ -365,6 +370,8 @@ module madoc_pal_tb;
     result_hold_last = res_tlast;
 
     // Samples
+    if (wake_pace && smp_tvalid && !smp_tready)
+      fail($sformatf("sample beat %0d refused with its bank free", sample_index));
     if (smp_tvalid && smp_tready) begin
       if (frame_length > 0)
         frame_sent++;
@@ -378,6 +385,7 @@ module madoc_pal_tb;
     if (cmd_valid && cmd_ready) begin
       case (command_kind)
         KIND_HEADER: begin
+          result_stall = WAKE_STALL_STRIDE * header_index % WAKE_GAPS;
           header_index++;
           credits--;
         end
@@ -430,6 +438,19 @@ module madoc_pal_tb;
     return next_random() % 4 != 0;
   endfunction
 
+  // Idle gaps of the wake run, counted from the last beat that moved
+  function automatic bit wake_due(input int index);
+    return !wake_pace || core_cycle - last_progress_cycle > index % WAKE_GAPS;
+  endfunction
+
+  function automatic bit wake_ready();
+    if (res_tvalid && res_tlast && result_stall > 0) begin
+      result_stall--;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic bit neighbor_due();
     int dependency;
     if (neighbor_index >= header_index || neighbor_index >= candidate_limit)
@@ -443,6 +464,8 @@ module madoc_pal_tb;
   function automatic bit header_due();
     if (header_index >= header_limit || credits == 0)
       return 1'b0;
+    if (wake_pace && (result_candidate < header_index || !wake_due(header_index)))
+      return 1'b0;
     return !quarter_pace || core_cycle - traffic_start_cycle >= candidate_pace[header_index];
   endfunction
 
@@ -454,7 +477,7 @@ module madoc_pal_tb;
   endfunction
 
   function automatic void core_drive();
-    res_tready = random_ready ? next_ready() : 1'b1;
+    res_tready = random_ready ? next_ready() : wake_pace ? wake_ready() : 1'b1;
     if (!traffic_on || !core_rst_n) begin
       smp_tvalid      = 1'b0;
       cmd_valid       = 1'b0;
@@ -474,7 +497,8 @@ module madoc_pal_tb;
         smp_tvalid = 1'b0;
       end
     end else if (!sample_pending) begin
-      if (sample_index < sample_limit + (sample_filler ? BEATS_PER_SUPERBLOCK : 0) && !source_gap()) begin
+      if (sample_index < sample_limit + (sample_filler ? BEATS_PER_SUPERBLOCK : 0) && !source_gap() &&
+          wake_due(sample_index)) begin
         smp_tdata      = sample_mem[sample_index % (case_superblocks * BEATS_PER_SUPERBLOCK)];
         smp_tlast      = sample_index % BEATS_PER_SUPERBLOCK == BEATS_PER_SUPERBLOCK - 1;
         smp_tvalid     = 1'b1;
@@ -1272,6 +1296,42 @@ module madoc_pal_tb;
     end_checks(32'h0);
   endtask
 
+  // Every sample beat and header comes after an idle gap of 0 to 24 cycles,
+  // across the block gate's hold of 15, so that some land on the edge at
+  // which the gate would close and others on a closed gate. Each candidate
+  // runs alone, its last result beat stalled for 0 to 24 cycles.
+  task automatic run_wake();
+    int samples_cycles;
+    int headers_cycles;
+    start_programmed(1'b0);
+    traffic_restart();
+    header_limit = 0;
+    traffic_on   = 1'b1;
+
+    // Sample beats alone
+    while (sample_index < sample_limit && !run_over)
+      @(posedge core_clk);
+    samples_cycles = core_cycle - traffic_start_cycle;
+    wait_core(2 * WAKE_GAPS);
+    reg_expect(ADDR_ERRORS, 32'h0, 32'hFFFFFFFF);
+    reg_expect(ADDR_STATUS, 32'h100, STATUS_MASK);
+    if (error_count > 0)
+      return;
+
+    // Headers, one candidate in flight
+    wait_core(2 * WAKE_GAPS);
+    headers_cycles = core_cycle;
+    header_limit   = candidate_limit;
+    while (result_candidate < candidate_limit && error_count == 0 && !run_over)
+      @(posedge core_clk);
+    if (error_count > 0)
+      return;
+    headers_cycles = core_cycle - headers_cycles;
+    $display("wake: %0d sample beats in %0d cycles, %0d candidates in %0d cycles", sample_limit, samples_cycles,
+             candidate_limit, headers_cycles);
+    end_checks(32'h0);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1286,11 +1346,12 @@ module madoc_pal_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("superblocks=%d", superblock_request))
-      superblock_request = 0;
+      superblock_request = test_name == "wake" ? 1 : 0;
     random_state   = 32'h9E3779B9 ^ seed;
     random_ready   = test_name == "backpressure";
     random_valid   = test_name == "backpressure";
     quarter_pace   = test_name == "quarter";
+    wake_pace      = test_name == "wake";
     print_figure   = test_name == "workload" || test_name == "all8" || test_name == "all64" ||
                      test_name == "big_then_small";
     sample_filler  = 1'b0;
@@ -1303,6 +1364,8 @@ module madoc_pal_tb;
       case_name = "short";
     else if (test_name == "quarter")
       case_name = "workload";
+    else if (test_name == "wake")
+      case_name = "all8";
     else
       case_name = test_name;
     load_case(case_name, test_name == "config");
@@ -1330,6 +1393,8 @@ module madoc_pal_tb;
         run_reset_ahb();
       else if (test_name == "idle")
         run_idle();
+      else if (test_name == "wake")
+        run_wake();
       else
         fail($sformatf("unknown test %s", test_name));
       wait_core(16);
