@@ -180,6 +180,39 @@ clock_tree_synthesis -clk_nets [concat {core_clk hclk} $trunk_nets] \
 # Port budgets follow the built tree
 set ::clock_tree_built 1
 read_flow_constraints
+
+# ------------------------------------------------------------------------------
+# Trunk branch
+# ------------------------------------------------------------------------------
+
+# The tree builder puts the root buffers of core_clk at the centre of its
+# sinks, the trunk gate and the free registers, which left the port's own
+# driver a 148 um wire and reached the trunk gate at 157 ps at SS (run R4).
+# The buffers between the clock pin and each trunk gate are set along the
+# line from the pin to the gate instead, the first beside the pin.
+set clock_pin_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
+set clock_pin_x   [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2}]
+set clock_pin_y   [expr {[[$block getCoreArea] yMax] - $dbu}]
+foreach gate $trunk_gates {
+  set chain {}
+  set net [[$gate findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set chain [linsert $chain 0 $inst]
+    set net [[$inst findITerm A] getNet]
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set count [llength $chain]
+  for {set index 0} {$index < $count} {incr index} {
+    set share [expr {double($index) / $count}]
+    [lindex $chain $index] setLocation [expr {round($clock_pin_x + $share * ($gate_x - $clock_pin_x))}] \
+      [expr {round($clock_pin_y + $share * ($gate_y - $clock_pin_y))}]
+  }
+  puts "trunk branch of [$gate getName]: $count buffers between the clock pin and the gate"
+}
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -327,6 +360,45 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     dict lappend free_groups [[$db_pin getNet] getName] $pin
   }
 }
+
+# The tree builder balanced them against the trunk gate's branch as it was
+# built, so with that branch shortened they land late. Its delay buffers on
+# their branch are taken out, the one nearest the port first, while their
+# mean lies more than the window after the median.
+set free_pins [concat {*}[dict values $free_groups]]
+set trimmed 0
+while {[llength $free_pins] > 0} {
+  set arrivals [lmap pin $free_pins {rise_arrival $pin}]
+  if {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] <= $median + $balance_window} {
+    break
+  }
+  set delay ""
+  set net [[sta::sta_to_db_pin [lindex $free_pins 0]] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set inst [[$net getFirstOutput] getInst]
+    if {[string match delaybuf_* [$inst getName]]} {
+      set delay $inst
+    }
+    set net [[clock_input $inst] getNet]
+  }
+  if {$delay eq ""} {
+    break
+  }
+  set input  [[$delay findITerm A] getNet]
+  set output [[$delay findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $delay} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+  incr trimmed
+  estimate_parasitics -placement
+}
+puts "free registers: $trimmed delay buffers of the tree builder taken out"
+
 set free_master [$db findMaster $free_delay_buffer]
 set free_nets [dict create]
 dict for {name pins} $free_groups {
