@@ -23,8 +23,8 @@ the test or run that covers it. The state of each cover is given in section 2.
    =====  ========  =====================================  ===================================  ===================================
    R1     high      With one candidate in the array an     Two candidates interleave in the     bench runs all8, all64, workload,
                     8x8 takes about 130 cycles for 96 of   array, giving each plane 48 cycles   big_then_small print
-                    passes, so an all-8x8 superblock        to turn around at 8x8                ``superblock_cycles``; goal
-                    needs 15,100 to 16,900 cycles                                                ``bench_max_superblock_cycles``
+                    passes, so an all-8x8 superblock       to turn around at 8x8                ``superblock_cycles``; goal
+                    needs 15,100 to 16,900 cycles                                               ``bench_max_superblock_cycles``
    R2     high      After a 64x64, an 8x8's final          Map ring of tile words, freed        bench run big_then_small and its
                     assignment would overwrite map words   tile by tile as the formatter        figure
                     still to be decided, idling the        sends them; palette queue of four
@@ -84,7 +84,7 @@ The state of each cover, as measured, is given below.
           14,427 cycles per superblock, under 14,700
    R2     big_then_small 14,427 cycles; the array waits about 11 cycles   covered
           a superblock on the ring
-   R3     routed run R3, extracted, built tree: loop halves at +147.9 ps  covered
+   R3     routed runs R3 and R4, extracted: loop halves at +147.9 ps      covered
           and +88.2 ps at SS (run R1: +142.1 ps and +14.5 ps; placed run
           P4: +181 ps and +247 ps)
    R4     every throughput run sends neighbor packets 40 cycles after     covered
@@ -101,9 +101,9 @@ The state of each cover, as measured, is given below.
           drain, write and resume
    R10    degenerate: one-color luma and uniform chroma give no palette   covered
    R11    126,916 cells at synthesis and 139,082 placed cells after the   covered
-          tree, hold repair and routing (run R3; run R1: 127,344 and
-          140,130); the planned size is corrected (specification,
-          section 4.7)
+          tree, hold repair and routing (runs R3 and R4; run R1:
+          127,344 and 140,130); the planned size is corrected
+          (specification, section 4.7)
    R12    density and congestion maps of P1 and P4 (run records)          covered
    S1     every run keeps eight credits with ``cmd_ready`` high; no       covered
           run hangs

@@ -29,9 +29,9 @@ other. The macro's core clock tree is to land within 350 ps of insertion and
 80 ps of skew, to match the motion-search and entropy-coder neighbors, so the
 chip's tree should balance the macro's ``core_clk`` pin against those blocks'
 clock pins with that insertion in mind. The routed layout of the frozen RTL
-(run R3) lands its registers and SRAMs between 313.9 and 406.2 ps at SS and
-between 216.0 and 277.4 ps at FF, with extracted wires, which misses the
-350 ps and 80 ps at SS (the run records say why). The first routed layout,
+(runs R3 and R4) lands its registers and SRAMs between 313.9 and 406.2 ps at
+SS and between 216.0 and 277.4 ps at FF, with extracted wires, which misses
+the 350 ps and 80 ps at SS (the run records say why). The first routed layout,
 before the block clock gate, landed them between 236 and 291 ps at SS.
 
 The core clock passes one block clock gate at the top of the macro's tree.

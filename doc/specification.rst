@@ -118,8 +118,9 @@ With m unmatched colors x(0) to x(m-1), a bit depth of 8 and a least delta d
 
 The V colors, in palette order, cost one flag bit and the smaller of 8n bits
 (raw) and 2 + 8 + (bv + 1)(n - 1) - z bits (delta), where for each of the
-n - 1 steps the distance is e = min(|v(i) - v(i-1)|, 256 - |v(i) - v(i-1)|), z
-counts the steps with e = 0, and bv = max(ceil(log2(max e + 1)), 4).
+n - 1 steps the distance is ``e = min(abs(v(i) - v(i-1)), 256 - abs(v(i) -
+v(i-1)))``, z counts the steps with e = 0, and bv = max(ceil(log2(max e + 1)),
+4).
 
 The luma color bits are F plus the luma delta code. The chroma color bits are
 the U flag count, the U delta code and the V cost. ceil(log2(x)) is 0 for x
@@ -190,7 +191,8 @@ The units, with their modules and their share of the logic, are listed below.
                              ``madoc_map_banks``                  port arbitration
    wrappers                  ``madoc_sram_256x128``,              macros, clock gates and synchronizers
                              ``madoc_sram_256x64``,
-                             ``madoc_clock_gate``, ``madoc_sync``,
+                             ``madoc_clock_gate``,
+                             ``madoc_sync``,
                              ``madoc_reset_sync``
    ========================  ===================================  ===================================================
 
@@ -339,15 +341,15 @@ clock gate, enabled only on an access.
 
 .. table::
 
-   ===========================  ===================  ===========  ===============================
-   Instances                    Macro                Size (um)    Holds
-   ===========================  ===================  ===========  ===============================
+   ============================  ===================  ===========  ===============================
+   Instances                     Macro                Size (um)    Holds
+   ============================  ===================  ===========  ===============================
    ``u_src_y_a``, ``u_src_u_a``  ``fakeram_256x128``  16.72 x 84   bank A, one plane each
    ``u_src_v_a``
    ``u_src_y_b``, ``u_src_u_b``  ``fakeram_256x128``  16.72 x 84   bank B, one plane each
    ``u_src_v_b``
    ``u_map_y``, ``u_map_c``      ``fakeram_256x64``   16.72 x 42   luma and chroma map ring
-   ===========================  ===================  ===========  ===============================
+   ============================  ===================  ===========  ===============================
 
 A source word is one tile, at address 16ty + tx. Each source macro serves, in
 priority order, the array, the index lanes and the loader's minimum and maximum

@@ -51,15 +51,15 @@ ones (E) changed little.
 
 .. table::
 
-   =====  ==========================  =========  ===========  ===========
+   =====  ==========================  =========  ============  ===========
    Trial  Clone group / tree cluster  Clones     Late arrival  Spread
-   =====  ==========================  =========  ===========  ===========
-   A      32, 40 um / 24, 40 um       800        280 to 375   95 ps
-   B      32, 40 um / 24, 40 um       800        251 to 339   88 ps
-   D      20, 30 um / 20, 30 um       1,210      274 to 364   90 ps
-   E      48, 50 um / 30, 50 um       554        254 to 338   83 ps
-   F      32, 40 um / 30, 50 um       800        255 to 333   77 ps
-   =====  ==========================  =========  ===========  ===========
+   =====  ==========================  =========  ============  ===========
+   A      32, 40 um / 24, 40 um       800        280 to 375    95 ps
+   B      32, 40 um / 24, 40 um       800        251 to 339    88 ps
+   D      20, 30 um / 20, 30 um       1,210      274 to 364    90 ps
+   E      48, 50 um / 30, 50 um       554        254 to 338    83 ps
+   F      32, 40 um / 30, 50 um       800        255 to 333    77 ps
+   =====  ==========================  =========  ============  ===========
 
 A, with the stock balancing, is given as free and gated means. Setting F was
 kept.

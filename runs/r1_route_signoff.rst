@@ -169,7 +169,8 @@ The own checks ran on the final database and its SPEF, one session each.
                             Icarus from the netlist of 6_final
    four-state reset         24 of 24 checks (``make reset-x``)          met
    floorplan                53.95% at 1.50:1, die 277.72 x 186.57 um    met
-   power ratios (TT)        idle 41.5%, quarter load 57.0% of full load missed
+   power ratios (TT)        idle 41.5%, quarter load 57.0% of full      missed
+                            load
    =======================  ==========================================  =======
 
 The power script (``tests/power``) simulated the netlist of ``6_final`` in
