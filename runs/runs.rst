@@ -10,15 +10,15 @@ madoc_pal runs
 1. Runs
 =======
 
-Every run of the flow that decided something is listed below, failed ones
-too. Timing is setup at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty.
-Up to P5 it comes from estimated placement parasitics and ideal clocks, so it
-is an estimate; C1, C2 and R3a have a built tree and placement or global-route
-parasitics, and R1, R2 and R3 extracted parasitics. Hold is before the clock
-tree and before hold repair up to P5, and at FF after repair from C1 on (R3a:
-at the clock-tree stage, on scan shift paths). Overflow is that of the global
-route. Area is standard-cell area after synthesis. Each run has a record in
-this folder.
+Every run of the flow that decided something is listed below, failed ones too.
+Timing is setup at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty. Up to
+P5 it comes from estimated placement parasitics and ideal clocks, so it is an
+estimate; C1, C2 and R3a have a built tree and placement or global-route
+parasitics, and R1, R2, R3 and R4 extracted parasitics (R4b: global-route
+parasitics). Hold is before the clock tree and before hold repair up to P5,
+and at FF after repair from C1 on (R3a: at the clock-tree stage, on scan shift
+paths). Overflow is that of the global route. Area is standard-cell area after
+synthesis. Each run has a record in this folder.
 
 .. table::
 
@@ -36,6 +36,8 @@ this folder.
    R2    ad31dcd     497e1b7            routed ECO    not done   --          --        --        --     17,050
    R3a   eef449e     1da96b5, 2fc38ee   clock tree    -86.5      -86.5       -73.7     --        --     17,018
    R3    eef449e     e6a9604, 9e239f6   detail route  -8.6       -13.1       -19.0     0         0      17,018
+   R4    eef449e     8787705            detail route  -8.6       -13.1       -19.0     0         0      17,018
+   R4b   eef449e     b1b39df            global route  -6.5       -11.9       -3.7      0         --     17,018
    ====  ==========  =================  ============  =========  ==========  ========  ========  =====  =========
 
 The RTL column gives the commit whose ``rtl/`` the run synthesized; P3 took
@@ -54,3 +56,4 @@ and ``constraints/`` match the scripts that ran.
 - C2 (clock tree rework): ``c2_clock_tree.rst``
 - R1 and R2 (routing, GDS, sign-off, routed ECO): ``r1_route_signoff.rst``
 - R3a and R3 (block clock gate, frozen RTL to GDS, sign-off): ``r3_block_gate.rst``
+- R4 and R4b (frozen RTL to GDS and whole sign-off, trunk branch): ``r4_route_eco.rst``

@@ -10,83 +10,103 @@ lambda-weighted rank cost. It is hardened flat as one ASAP7 macro,
 
 ![Routed layout](runs/images/routed.png)
 
-The design is **not signed off**. It has been taken to a routed GDS, and the
-whole `signoff run` has been run on it (run R1). That run ended
-`SIGNOFF FAIL`, with 23 checks passed and five failed (rtl, slack, clocks,
-electrical, sdc). Every miss now stands in `signoff/pending` with its figure.
-The RTL is not frozen, because the idle and quarter-load power ratios need
-block-level clock gating, which is an RTL change.
+The design is **not signed off**. The RTL is frozen at commit `eef449e`,
+which adds the block clock gate that stops the whole core clock tree when
+there is no work. Run R4 took the frozen RTL from synthesis to a routed GDS
+with the flow of commit `8787705`, and the whole `signoff run` ran on the
+result. It ended `SIGNOFF FAIL`, with 24 checks passed, `slack` and `electrical` failed and `rtl` and `clocks` open (failed only under pending rows). `electrical` failed only on two rows of run R1 that nothing misses any more, which are now removed. Every miss stands in `signoff/pending` with its
+figure. The routed ECO stage did not run to its end in R4 (see the open
+items), so the sign-off ran on the detailed route.
+
+The flow at the head of `main` differs from R4's in the clock-tree stage
+(commit `b1b39df`), which now sets the buffers between the clock pin and the
+block clock gate on the line between them. Run R4b took that change from
+R4's placement through global routing. There, every core clock sink came
+80 ps earlier than in R4 and setup read -6.5 ps against -32.3 ps. R4b is not
+yet routed, so no figure in the table below comes from it.
 
 ## Targets
 
-The table below gives each target against its latest measured figure. Figures
-come from run R1, the flow of commit `497e1b7` from synthesis to GDS (the RTL
-is unchanged since `ad31dcd`), and the sign-off run on its result. Run
-records are in [runs/](runs/runs.rst).
+The table below gives each target against its latest measured figure, from
+run R4 (RTL `eef449e`, flow `8787705`) and the sign-off run on its result,
+unless the row names another run. R4 repeated run R3 exactly up to the
+routed database. Run records are in [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Cycles per superblock, largest of four throughput runs | 14,700 | 14,427 (big_then_small) | R1, sign-off `bench` | met |
-| Bench runs passing on the RTL | 11 of 11 | 11 of 11 | R1 | met |
-| Bench runs on the synthesized and final netlists | every run, four starts | 22 of 22 | R1, `gatesim` | met |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | R1 | met |
-| Line and branch coverage | 90% / 90% | 100% / 99.4% | R1, `coverage` | met |
-| Setup at SS, routed, extracted | 0 ps | -26.5 ps, 58 endpoints (the ECO's repair estimate: +3.7 ps, not routed) | R1, `slack` | open |
-| Hold at FF, routed, extracted | 0 ps | -1.4 ps on 2 scan paths (ECO estimate: +5.0 ps) | R1, `slack` | open |
-| Core insertion delay / skew, every sink | 350 ps / 80 ps | SS 291 ps / 55 ps, FF 209 ps / 54 ps | R1, clock report | met |
-| Clock pin slew at TT | 60 ps | 80.5 ps on 162 pins | R1, `clocks` | open |
-| Slew at SS, TT, FF | Liberty 320 ps | 386 ps, 51 pins at FF | R1, `electrical` | open |
-| SLVT share of cells | 25% | 14.4% | R1, clock report | met |
-| Starting utilization, aspect | 54%, 1.5:1 | 53.95%, 1.50 | R1, floorplan check | met |
-| DRC (kit deck), LVS, routing | clean | DRC 0 on 107 of 532 windows; LVS clean; routing 0 opens, shorts or markers | R1 | met |
-| Static IR drop per rail | 3% | 2.34% VDD, 1.85% VSS | R1, `ir` | met |
-| Idle / quarter-load standard-cell power | 15% / 40% of full load | 41.5% / 57.0% | R1, `tests/power` | open |
-| Scan shift through every chain, routed netlist | 8 chains | 16 passed, 0 failed | R1, `tests/scan_shift` | met |
-| Four-state reset check (Icarus) | no unknown control output | 24 of 24 checks | R1, `make reset-x` | met |
-| Index-lane loop at SS, routed | 0 ps | +142.1 ps and +14.5 ps | R1, loop report | met |
-| Final netlist equal to the synthesized one | proved | proved | R1, `equiv` | met |
-| Final netlist against the RTL | proved | 789 registers paired wrongly by name | R1, `rtl` | open |
-| Placed cells, planned size | 50,000 | 140,130 (127,344 synthesized) | R1 | over plan, see below |
+| Cycles per superblock, largest of four throughput runs | 14,700 | 14,427 (big_then_small) | R4, `bench` | met |
+| Bench runs passing on the RTL | 12 of 12 | 12 of 12 (16 of 16 items) | R4, `bench` | met |
+| Bench runs on the synthesized and final netlists | every run | 24 of 24 items | R4, `gatesim` | met |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | R4, `mutants` | met |
+| Line and branch coverage | 90% / 90% | 100% / 99.4% | R4, `coverage` | met |
+| Setup at SS, routed, extracted | 0 ps | -8.6 ps, 3 endpoints, TNS -13.1 ps | R4, `slack` | open |
+| Hold at SS, TT and FF, routed, extracted | 0 ps | -19.0 ps at FF (9 endpoints), -17.5 ps at SS, -15.7 ps at TT, scan shift paths | R4, `slack` | open |
+| Core insertion delay, every sink, SS / FF | 350 ps | 406.2 ps / 277.4 ps | R4, clock report | open at SS |
+| Core skew, every sink, SS / FF | 80 ps | 92.2 ps / 61.4 ps (registers alone 65.4 / 51.0) | R4, clock report | open at SS |
+| SLVT share of cells | 25% | 14.5% of 139,082 | R4, clock report | met |
+| Clock pin slew at TT, port skew | 60 ps, `clocks` | 138.4 ps on 69 of 22,641 register clock pins; port skew passed | R4, `clocks` | open |
+| Slew, capacitance, fanout at SS, TT, FF | Liberty | no slew, capacitance or fanout miss | R4, `electrical` | met |
+| Starting utilization, aspect | 54%, 1.5:1 | 54.05%, 1.50 | R4, floorplan check | met |
+| DRC (kit deck), LVS, routing | clean | DRC 0 on 107 of 532 windows (stock-block rules aside); LVS 7 of 7 items; routing 6 of 6 items | R4, `drc`, `lvs`, `routing` | met |
+| Static IR drop per rail | 3% | 1.88% VDD, 2.01% VSS (ideal supplies on the M9 pins) | R4, `ir` | met |
+| Idle / quarter-load standard-cell power | 15% / 40% of full load | 4.3% / 37.9% (estimate: abstract SRAM views) | R4, `tests/power` | met |
+| Scan shift through every chain, routed netlist | 8 chains | 16 passed, 0 failed | R4, `tests/scan_shift` | met |
+| Four-state reset check (Icarus) | no unknown control output | 24 of 24 checks | R4, `make reset-x` | met |
+| Index-lane loop at SS, routed | 0 ps | +147.9 ps and +88.2 ps | R4, loop report | met |
+| Final netlist equal to the synthesized one | proved | proved | R4, `equiv` | met |
+| Final netlist against the RTL | proved | 524 of 22,919 registers differ | R4, `rtl` | open |
+| Placed cells, planned size | 50,000 | 139,082 (126,916 synthesized) | R4 | over plan, see below |
 
 The planned size of about 50,000 placed cells does not hold: synthesis at the
-smallest lane count gives 127,344 mapped ASAP7 cells, within the sign-off size
-bar of 150,000, and the tree's gate clones and about 15,000 hold buffers bring
-the layout to 140,130. The specification records the measured size; no
-function was cut.
+smallest lane count gives 126,916 mapped ASAP7 cells, and the tree's gate
+clones and about 14,300 hold buffers bring the layout to 139,082. The
+specification records the measured size; no function was cut. At 54%
+starting utilization and 1.5:1, the scan netlist (126,908 cells, 18,667.9
+um2 of standard cells) gives a core of 281.36 x 187.57 um and a die of
+285.68 x 191.89 um (54,821 um2), from `make scan-outline` on R4. The
+floorplan was sized from the synthesized netlist, which the scan netlist
+fills to 57.37%.
 
 ## Open items
 
-Each sign-off miss has a row in `signoff/pending`. In short:
+Each sign-off miss has a row in `signoff/pending`, and each miss of the
+project's own checks a row without a colon. In short:
 
-- Setup misses by 26.5 ps and hold by 1.4 ps in R1, which carries no ECO. The
-  scripted ECO on the routed database (`flow/eco.tcl`, run R2) estimated
-  +3.7 ps of setup and +5.0 ps of hold after its repair, but its routing had
-  not finished when this work was landed, so its routed timing is not known.
-- 162 clock pins see up to 80.5 ps of slew at TT against 60 ps, at the gate
-  clones that drive 32 registers. 51 data pins at FF exceed Liberty's 320 ps,
-  and the ECO does not yet run `repair_design`. Two scan inputs have no port
-  buffer.
-- The idle and quarter-load power ratios are 41.5% and 57.0%, because the tree
-  above the clock gates never stops. Branch `power-gate` adds a block-level
-  gate that opens only while there is work. On an unstitched clock-tree
-  database it reads 12.4% and 40.6%. It still needs the scan stitch to find
-  chain ends on the free clock, and the flow must build the tree below the
-  block gate instead of cloning it.
-- The RTL is not frozen, because of that power change.
-- The `rtl` check finds 789 registers whose next states differ. Synthesis
-  names the 64 bits of an unpacked array such as `delta_a_q[8]` as two 32-bit
-  words, so equal names most likely pair different bits. That is not yet
-  confirmed by a synthesis that keeps the RTL's names. The final netlist is
-  proved equal to the synthesized one (`equiv`).
-- The func mode had no port budget for the scan ports, which failed `sdc` in
-  R1. The configuration now has one, and `sdc` alone, rerun on the same
-  layout, passes.
-- CI takes about 35 minutes from an empty build folder against the 20-minute
-  aim. Global placement of 130,000 cells takes 18 of them, and uses little
-  more than one core.
-- One mutant survives in the rank-cost table (`read_offset >= 70` with bit 0
-  inverted). It cannot change any output, since 70 is even, but its proof did
-  not finish. The bars are met without it.
+- Setup misses by 8.6 ps on three endpoints (the index control's lane phase
+  register into index lane 0's clock gate enables) and hold by 19.0 ps at FF
+  on scan shift paths into the block gate's hold counter, whose free-clock
+  flops land late at FF. The routed ECO (`flow/eco.tcl`) is the fix, but in
+  R4 its first setup move stopped with RSZ-0074: the incremental global
+  routes rebuilt from the routed database reached one of the 48 pins of a
+  net. A repair that does not read those routes has not been tried yet.
+- Core insertion at SS is 406.2 ps against 350 ps, and skew over every sink
+  is 92.2 ps against 80 ps (registers alone 65.4 ps; the earliest SRAM lands
+  27 ps ahead of the earliest register). The tree builder had put the root
+  buffers 148 um from the clock pin, so the block clock gate was reached at
+  157 ps. The clock-tree change of `b1b39df` reaches it at 78 ps; in R4b
+  every sink came 80 ps earlier at global routing, which would put the
+  extracted insertion near 327 ps. The skew after extraction is still
+  expected near 92 ps, since the SRAM branches are balanced on the placement
+  estimate.
+- The `clocks` check finds 69 register clock pins over the 60 ps slew limit
+  at TT, up to 138.4 ps. They hang on leaf nets that the clock-tree and
+  global-route stages lengthened with small delay buffers, which then drive
+  the registers themselves. A delay buffer ahead of the leaf driver, or a
+  stronger one, is the fix.
+- The `rtl` check finds 524 of 22,919 registers whose next states differ
+  from the RTL on R4's final netlist, the first in the neighbor cache's
+  `delta_bits`. The same check passed on R3's stitched netlist, and the
+  final netlist is proved equal to the synthesized one (`equiv`). The cause
+  is not yet found.
+- Two drawn mutants survive that change no output: the rank-cost table's
+  `read_offset >= 70` with bit 0 inverted (70 is even) and one term of a
+  formatter word gate's enable that another term implies (a formal proof
+  over the formatter and the map banks shows it). A third, a bit of the
+  block gate's hold counter, keeps the core clock running and changes
+  power only, which the bench cannot see at the ports. The bars are met.
+- CI took 49 minutes on a loaded machine (about 35 alone) against the
+  20-minute aim. Global placement of 127,000 cells takes 18 of them, on
+  little more than one core.
 
 ## Using the repository
 
