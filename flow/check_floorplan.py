@@ -82,13 +82,19 @@ def check_settings(settings):
 # Outline
 # ------------------------------------------------------------------------------
 
+# Flops count at the size of their scan twins, since the scan netlist is
+# what the outline is sized for and what is placed
 def check_outline(block):
     core = block.getCoreArea()
+    database = block.getDataBase()
     cell_area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getType() == "CORE_WELLTAP":
             continue
+        flop = re.match(r"^DFF([HL])QNx(\d+)(_ASAP7_75t_\w+)$", master.getName())
+        if flop:
+            master = database.findMaster("SDF{}x{}{}".format(*flop.groups()))
         cell_area += microns(block, master.getWidth()) * microns(block, master.getHeight())
     utilization = 100 * cell_area / area(block, core)
     check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,

@@ -79,6 +79,11 @@ proc apply_dont_use {} {
   set_dont_use $dont_use_cells
 }
 
+proc allow_hold_delay_cells {} {
+  global hold_delay_cells
+  unset_dont_use $hold_delay_cells
+}
+
 proc report_cell_mix {name} {
   global report_dir
   set counts [dict create]
@@ -136,4 +141,58 @@ proc clock_branch_head {net} {
       default { return $inst }
     }
   }
+}
+
+# Puts a buffer in front of one clock input, beside its cell, and returns the
+# buffer's own input
+proc clock_buffer_ahead {input master name} {
+  set block  [ord::get_db_block]
+  set net    [odb::dbNet_create $block ${name}_clock]
+  set buffer [odb::dbInst_create $block $master $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm Y] connect $net
+  lassign [[$input getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
+# The clock input ahead of which a leaf's delay buffers go. A driver that
+# feeds only these registers is delayed at its own input. Registers that
+# share their net with other sinks get a leaf buffer of their own first, so
+# that no delay buffer drives registers (71 to 138 ps of slew at TT, run R4).
+proc leaf_delay_input {iterms leaf_master name} {
+  set net    [[lindex $iterms 0] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [llength [$net getITerms]] == [llength $iterms] + 1} {
+    set inst [$driver getInst]
+    foreach pin {A CLK} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        return $input
+      }
+    }
+  }
+
+  set block [ord::get_db_block]
+  set leaf  [odb::dbInst_create $block $leaf_master $name]
+  set next  [odb::dbNet_create $block ${name}_clock]
+  $next setSigType CLOCK
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm Y] connect $next
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] iterm_x iterm_y
+    set x [expr {$x + $iterm_x}]
+    set y [expr {$y + $iterm_y}]
+    $iterm disconnect
+    $iterm connect $next
+  }
+  $leaf setLocation [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]
+  $leaf setPlacementStatus PLACED
+  return [$leaf findITerm A]
 }

@@ -348,7 +348,7 @@ puts [format "leaf balance: median %.1f ps, span %.1f to %.1f ps" $median $earli
 # The few registers ahead of the block clock gate (reset and handshake
 # synchronizers, the wake logic) hang on the short tree above it, and land a
 # gate and a whole tree ahead of the rest. Each of their leaf nets gets delay
-# buffers beside its registers, one a round, while their mean arrival lies
+# buffers ahead of its driver, one a round, while their mean arrival lies
 # more than the window ahead of the median.
 set free_groups [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -399,10 +399,14 @@ while {[llength $free_pins] > 0} {
 }
 puts "free registers: $trimmed delay buffers of the tree builder taken out"
 
-set free_master [$db findMaster $free_delay_buffer]
-set free_nets [dict create]
+# The delay buffers come from the tree's own family, so that the free
+# registers track the tree across corners
+set free_master  [$db findMaster $free_delay_buffer]
+set leaf_master  [$db findMaster [lindex $tree_buffers 0]]
+set free_inputs  [dict create]
+set free_index   0
 dict for {name pins} $free_groups {
-  dict set free_nets $name [$block findNet $name]
+  dict set free_inputs $name ""
 }
 for {set stage 1} {$stage <= $free_delay_stages} {incr stage} {
   estimate_parasitics -placement
@@ -413,27 +417,13 @@ for {set stage 1} {$stage <= $free_delay_stages} {incr stage} {
     if {$mean >= $median - $balance_window} {
       continue
     }
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
+    set input [dict get $free_inputs $name]
+    if {$input eq ""} {
+      set input [leaf_delay_input [lmap pin $pins {sta::sta_to_db_pin $pin}] $leaf_master free_clock_leaf_$free_index]
+      incr free_index
     }
-    set net  [dict get $free_nets $name]
-    set next [odb::dbNet_create $block "free_clock_${name}_$stage"]
-    $next setSigType CLOCK
-    set delay [odb::dbInst_create $block $free_master "free_clock_delay_${name}_$stage"]
-    [$delay findITerm A] connect $net
-    [$delay findITerm Y] connect $next
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      $iterm disconnect
-      $iterm connect $next
-    }
-    $delay setLocation [expr {round($x / [llength $pins])}] [expr {round($y / [llength $pins])}]
-    $delay setPlacementStatus PLACED
-    dict set free_nets $name $next
+    dict set free_inputs $name [clock_buffer_ahead $input $free_master free_clock_delay_${free_index}_$stage]
+    incr free_index
     incr added
   }
   if {$added == 0} {
@@ -515,6 +505,30 @@ report_corner_timing 6_1_cts_built
 # ------------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $setup_margin -verbose
+
+# Scan shift hops that miss hold, inside one leaf or between leaves
+set hops [dict create]
+foreach kind {within between other} {
+  dict set hops $kind {0 0}
+}
+foreach pin [get_pins -of_objects [all_registers] -filter "name == SI"] {
+  set capture [sta::sta_to_db_pin $pin]
+  set driver  [[$capture getNet] getFirstOutput]
+  set kind    other
+  if {$driver ne "NULL" && [[$driver getInst] findITerm CLK] ne "NULL"} {
+    set kind [expr {[[[$driver getInst] findITerm CLK] getNet] eq [[[$capture getInst] findITerm CLK] getNet] ? "within" : "between"}]
+  }
+  lassign [dict get $hops $kind] paths misses
+  dict set hops $kind [list [incr paths] [expr {$misses + ([get_property $pin slack_min] < $hold_margin)}]]
+}
+set report [open $report_dir/6_1_cts.shift_hold.rpt w]
+puts $report [format "%-8s %8s %8s" hop paths "below margin"]
+dict for {kind counts} $hops {
+  puts $report [format "%-8s %8d %8d" $kind {*}$counts]
+}
+close $report
+
+allow_hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 detailed_placement

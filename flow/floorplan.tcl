@@ -26,10 +26,15 @@ proc to_dbu {value} {
 # Outline from the netlist
 # ------------------------------------------------------------------------------
 
+# The core is sized for the netlist that is placed, so each flop counts at
+# the size of the scan twin that replaces it
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFF([HL])QNx([0-9]+)(_ASAP7_75t_\w+)$} [$master getName] -> edge drive suffix]} {
+    set master [[ord::get_db] findMaster SDF${edge}x${drive}${suffix}]
+  }
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

@@ -151,8 +151,8 @@ for {set stage 1} {$stage <= $sram_branch_stages} {incr stage} {
 # arrived between 420 and 500 ps at this estimate, and 47 on one leaf buffer
 # near the trunk gate at 330 ps, which alone set the skew. Every leaf net
 # whose registers' mean arrival lies more than the window ahead of the median
-# gets delay buffers beside its registers, one a round. The buffers go
-# between the leaf net and the clock pins, so no pin changes branch.
+# gets delay buffers ahead of its driver, one a round, so no pin changes
+# branch.
 proc register_clock_groups {} {
   global sram_clock
   set groups [dict create]
@@ -182,40 +182,26 @@ dict for {name pins} [register_clock_groups] {
 }
 puts [format "early leaves: median %.1f ps, %d leaf nets more than %d ps ahead" \
   $early_median [dict size $early_groups] $balance_window]
-set early_all $early_groups
-set early_count [dict create]
+set early_all    $early_groups
+set early_count  [dict create]
+set early_inputs [dict create]
 set early_master [$db findMaster $free_delay_buffer]
-set early_nets [dict create]
-dict for {name pins} $early_groups {
-  dict set early_nets $name [$block findNet $name]
-}
+set leaf_master  [$db findMaster [lindex $tree_buffers 0]]
+set early_index  0
 for {set stage 1} {$stage <= $free_delay_stages && [dict size $early_groups] > 0} {incr stage} {
   set still [dict create]
   dict for {name pins} $early_groups {
     if {$stage > 1 && [mean_arrival $pins] >= $early_median - $balance_window} {
       continue
     }
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
+    if {![dict exists $early_inputs $name]} {
+      dict set early_inputs $name [leaf_delay_input [lmap pin $pins {sta::sta_to_db_pin $pin}] \
+        $leaf_master early_clock_leaf_$early_index]
+      incr early_index
     }
-    set net  [dict get $early_nets $name]
-    set next [odb::dbNet_create $block "early_clock_${name}_$stage"]
-    $next setSigType CLOCK
-    set delay [odb::dbInst_create $block $early_master "early_clock_delay_${name}_$stage"]
-    [$delay findITerm A] connect $net
-    [$delay findITerm Y] connect $next
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      $iterm disconnect
-      $iterm connect $next
-    }
-    $delay setLocation [expr {round($x / [llength $pins])}] [expr {round($y / [llength $pins])}]
-    $delay setPlacementStatus PLACED
-    dict set early_nets $name $next
+    dict set early_inputs $name [clock_buffer_ahead [dict get $early_inputs $name] $early_master \
+      early_clock_delay_${early_index}_$stage]
+    incr early_index
     dict incr early_count $name
     dict set still $name $pins
   }
@@ -257,6 +243,7 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 # against a fraction of a second on the placement estimate, which is close
 # enough for the short paths that hold repair lengthens
 estimate_parasitics -placement
+allow_hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/6_2_check_placement.rpt

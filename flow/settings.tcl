@@ -122,8 +122,10 @@ set corner_scenes       {ss ff}
 # ------------------------------------------------------------------------------
 
 # The platform's clock wire of 51 ohm/um stands for M4. The tree is routed on
-# M5 and above, which has 19.
-set tree_wire_layer     M5
+# M5 to M7, and its double-spaced wire has less capacitance than any layer's
+# default. On the routed tree of run R4, M7's figures put SRAM and register
+# arrivals 20 ps late of extraction at SS alike, against 60 ps with M5's.
+set tree_wire_layer     M7
 set tree_layers         M5-M7
 set tree_root_buffer    BUFx24_ASAP7_75t_SL
 set tree_buffers        {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -131,6 +133,10 @@ set tree_ndr_name       clock_double_space
 set tree_ndr_spacing    {M5 0.048 M6 0.064 M7 0.064}
 set setup_margin        5
 set hold_margin         10
+
+# Hold repair may use the kit's delay cells, which the xp rule above bars.
+# About 12,000 of 14,300 hold buffers guarded scan shift paths (run C2).
+set hold_delay_cells    {HB*xp67_ASAP7_75t_*}
 set tree_cluster_size           30
 set tree_cluster_diameter       50
 
@@ -152,9 +158,11 @@ set gate_sizes {
 # the tree below it
 set trunk_gate_master           ICGx5_ASAP7_75t_SL
 
-# Registers ahead of the block clock gate get up to this many delay buffers
-# on their clock, one a round, to land within the window of the median
-set free_delay_buffer           BUFx2_ASAP7_75t_L
+# Registers ahead of the block clock gate, and leaves that land early, get up
+# to this many delay buffers ahead of their leaf driver, one a round, to land
+# within the window of the median. They are SLVT like the tree, so that they
+# track it across corners (LVT ones put free flops 44 ps late at FF, run R4).
+set free_delay_buffer           BUFx2_ASAP7_75t_SL
 set free_delay_stages           24
 
 # Leaf drivers outside the window around the median arrival move to a tap
