@@ -68,6 +68,10 @@ setattr -mod -set keep_hierarchy 1 $design_name/c:* %M
 # register names no longer followed the RTL's elements and bits. Mapping the
 # memories ahead of synthesis kept the names too, but its netlist placed with
 # a setup WNS of -57.6 ps against +9.9 ps for this one (runs R3a and R3).
+# The memory steps leave out opt_mem, which drops a word's constant lanes and
+# shifts the rest down, so that delta_limit[0][0] held RTL bit 4 and the
+# sign-off's register matching failed on 524 registers (run R4). The constant
+# flops are removed later, by opt_dff.
 synth -top $design_name -flatten -run :coarse
 yosys proc
 check
@@ -84,7 +88,15 @@ opt_clean
 alumacc
 share
 opt
-memory -nomap -nowiden
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+memory_dff
+opt_clean
+memory_share -nowiden
+opt_mem_widen
+opt_clean
+memory_collect
 opt_clean
 synth -top $design_name -run fine: -noabc -extra-map $carry_map
 chformal -remove
