@@ -56,7 +56,12 @@ CI_JOBS := 4
 ci:
 	$(MAKE) --jobs=$(CI_JOBS) --keep-going --output-sync=target ci-test ci-flow
 
-ci-flow: flow-ci early
+# CI's placement serves its checks alone, so it is quick and kept in a flow
+# folder of its own, away from the one that sign-off reads
+CI_FLOW_DIR := $(BUILD)/ci/flow
+
+ci-flow:
+	$(MAKE) FLOW_DIR=$(CI_FLOW_DIR) FLOW_PLACE_MODE=quick flow-ci early
 
 ci-test: test coverage
 

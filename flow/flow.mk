@@ -77,6 +77,25 @@ flow-clean:
 	rm -rf $(FLOW_DIR)
 
 # ------------------------------------------------------------------------------
+# Placement mode
+# ------------------------------------------------------------------------------
+
+# CI places without the timing and routability passes (quick), in a folder of
+# its own. The mode is kept as an input of global placement, so a placement of
+# one mode is never reused for the other, and build/flow, which the sign-off
+# configuration names, refuses the quick one.
+FLOW_PLACE_MODE ?= full
+FLOW_PLACE_FILE := $(FLOW_DIGESTS)/5_1_global_place.mode
+
+ifeq ($(FLOW_PLACE_MODE) $(abspath $(FLOW_DIR)),quick $(abspath build/flow))
+$(error a quick placement may not go into build/flow, which sign-off reads)
+endif
+
+flow_place_recorded := $(shell mkdir -p $(FLOW_DIGESTS); \
+  [ "$$(cat $(FLOW_PLACE_FILE) 2>/dev/null)" = "$(FLOW_PLACE_MODE)" ] \
+  || echo "$(FLOW_PLACE_MODE)" > $(FLOW_PLACE_FILE))
+
+# ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
 
@@ -116,9 +135,9 @@ $(FLOW_DIR)/4_scan.odb: $(call flow_digest,4_scan,$(FLOW_DIR)/4_scan.odb, \
 	$(call flow_run,4_scan,$(call flow_openroad,scan))
 
 $(FLOW_DIR)/5_1_global_place.odb: $(call flow_digest,5_1_global_place,$(FLOW_DIR)/5_1_global_place.odb, \
-                                    flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC)) \
+                                    flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_PLACE_FILE)) \
                                   $(FLOW_DIR)/4_scan.odb
-	$(call flow_run,5_1_global_place,$(call flow_openroad,global_place))
+	$(call flow_run,5_1_global_place,env PLACE_MODE=$(FLOW_PLACE_MODE) $(call flow_openroad,global_place))
 
 $(FLOW_DIR)/5_2_resize.odb: $(call flow_digest,5_2_resize,$(FLOW_DIR)/5_2_resize.odb, \
                               flow/resize.tcl $(FLOW_COMMON) $(FLOW_SDC)) \

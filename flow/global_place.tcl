@@ -30,7 +30,13 @@ foreach {cell pin} [concat $tie_low $tie_high] {
 # Placement
 # ------------------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -density $place_density
+# CI places only for its structural checks, so it skips the timing and
+# routability passes. Its flow folder is never the one that sign-off reads.
+if {[info exists ::env(PLACE_MODE)] && $::env(PLACE_MODE) eq "quick"} {
+  global_placement -density $place_density
+} else {
+  global_placement -timing_driven -routability_driven -density $place_density
+}
 
 estimate_parasitics -placement
 report_stage_timing 5_1_global_place

@@ -104,9 +104,10 @@ project's own checks a row without a colon. In short:
   over the formatter and the map banks shows it). A third, a bit of the
   block gate's hold counter, keeps the core clock running and changes
   power only, which the bench cannot see at the ports. The bars are met.
-- CI took 49 minutes on a loaded machine (about 35 alone) against the
-  20-minute aim. Global placement of 127,000 cells takes 18 of them, on
-  little more than one core.
+- CI took 48 min 50 s on a clean clone against the 20-minute aim, 26
+  minutes of it in timing- and routability-driven global placement. CI now
+  places without those passes (240 s instead of 1,589 s), which should bring
+  it to about 26 minutes. A whole CI has not been run since that change.
 
 ## Using the repository
 
@@ -124,6 +125,16 @@ which runs the reference model's unit tests, the four-state reset check and
 (`.ci/run`) runs `make ci`: the tests and coverage side by side with the flow
 through global placement, its constraint and floorplan checks, and
 `signoff run --early` on the placed database.
+
+CI builds its flow in `build/ci/flow/` and places without the timing and
+routability passes, because its checks judge structure, constraints,
+floorplan targets and taps, not timing. The placement mode is an input of
+the placement stage, and `build/flow/`, which the sign-off configuration
+names, refuses the quick mode, so a quick placement never reaches sign-off.
+The flow side sets the length of CI. Synthesis (514 s), floorplan, power grid
+and scan (219 s), the quick placement (240 s on R4's scan database) and the
+early run (600 s, its constraint items) follow one another, about 26 minutes
+in all, while the tests take about 16.
 
 `make signoff` builds every result from a clean checkout to the GDS in
 `build/flow/` and then runs the sign-off command and the project's own
