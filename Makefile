@@ -20,6 +20,7 @@ include model/model.mk
 include flow/flow.mk
 include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
+include flow/handoff.mk
 
 ifneq ($(wildcard tests/power/power.mk),)
 include tests/power/power.mk
