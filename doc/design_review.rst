@@ -84,9 +84,9 @@ The state of each cover, as measured, is given below.
           14,427 cycles per superblock, under 14,700
    R2     big_then_small 14,427 cycles; the array waits about 11 cycles   covered
           a superblock on the ring
-   R3     routed runs R3 and R4, extracted: loop halves at +147.9 ps      covered
-          and +88.2 ps at SS (run R1: +142.1 ps and +14.5 ps; placed run
-          P4: +181 ps and +247 ps)
+   R3     routed run R5, extracted: loop halves at +266.4 ps and          covered
+          +15.1 ps at SS (runs R3 and R4: +147.9 ps and +88.2 ps; run
+          R1: +142.1 ps and +14.5 ps; placed run P4: +181 and +247 ps)
    R4     every throughput run sends neighbor packets 40 cycles after     covered
           their neighbors' results
    R5     every run has back-to-back passes; the mutant draw caught       covered
@@ -100,9 +100,9 @@ The state of each cover, as measured, is given below.
    R9     config: writes while busy get ERROR and change nothing; pause,  covered
           drain, write and resume
    R10    degenerate: one-color luma and uniform chroma give no palette   covered
-   R11    126,916 cells at synthesis and 139,082 placed cells after the   covered
-          tree, hold repair and routing (runs R3 and R4; run R1:
-          127,344 and 140,130); the planned size is corrected
+   R11    127,108 cells at synthesis and 136,548 placed cells after the   covered
+          tree, hold repair and routing (run R5; runs R3 and R4:
+          126,916 and 139,082); the planned size is corrected
           (specification, section 4.7)
    R12    density and congestion maps of P1 and P4 (run records)          covered
    S1     every run keeps eight credits with ``cmd_ready`` high; no       covered

@@ -278,10 +278,10 @@ The requirements planned about 50,000 placed cells at four distance lanes. The
 first synthesis at four lanes, the smallest count, gave about 127,000 mapped
 cells and 22,600 flops, with 17,000 um2 of standard-cell area. The planned size
 is therefore corrected to the measured one, and ``DISTANCE_LANES`` stays at 4.
-No function was cut. With the frozen RTL, synthesis gives 126,916 cells (run
-R3); after the clock tree (with its gate clones), hold repair and routing the
-layout holds 139,082 cells, fill, decap and taps aside, of which about 14,300
-are hold buffers. The largest units are listed below, from
+No function was cut. With the frozen RTL, synthesis gives 127,108 cells (run
+R5); after the clock tree (with its gate clones), hold repair and routing the
+layout holds 136,548 cells, fill, decap and taps aside, of which 10,511 are
+hold cells. The largest units are listed below, from
 the synthesis report of the run recorded as P4.
 
 .. table::
@@ -458,13 +458,16 @@ stage.
 -----------
 
 The outline is a rectangle of width to height 1.5:1 at 54% starting
-utilization, cells and macros over the core area. The macros take
-6 x 16.72 x 84.0 + 2 x 16.72 x 42.0 = 9,832 um2. With 17,100 um2 of standard
-cells the core area is (17,100 + 9,832) / 0.54 = 49,900 um2, so the core is
-273 x 182 um and the die, with its margin, 278 x 187 um. The outline is
-computed from the scan netlist by the floorplan script, recorded in the run
-records, and locked at RTL freeze. The east strip for the index lanes, palette
-unit and formatter comes to about 90 um at this size.
+utilization, cells and macros over the core area, for the netlist that is
+placed, in which every flop counts at the size of its scan twin. The macros
+take 6 x 16.72 x 84.0 + 2 x 16.72 x 42.0 = 9,832 um2. The frozen scan netlist
+has 18,682 um2 of standard cells, so the core area is
+(18,682 + 9,832) / 0.54 = 52,800 um2. Rounded to whole rows and sites, the
+core is 281.50 x 187.65 um and the die, with its 2.16 um margin,
+285.82 x 191.97 um (54,869 um2), which lies within the locked range of
+54,300 to 55,350 um2. The floorplan script computes the outline, and the
+floorplan check holds the utilization and aspect. The east strip for the
+index lanes, palette unit and formatter comes to about 100 um at this size.
 
 8.2 Placement
 -------------
@@ -475,7 +478,7 @@ plane pairs (Y, U, V). The A macro of each pair is mirrored with its pins east
 and the B macro has its pins west, so each pair faces a channel of at least
 15 um that holds the plane's read registers, bank select, write data and hold
 cells. The backs of neighboring pairs stand about 2 um apart under a placement
-blockage. East of the V pair, a strip (about 90 um at the measured size)
+blockage. East of the V pair, a strip (about 100 um at the measured size)
 holds the index lanes, palette unit and formatter, with the two map macros
 stacked against the east edge, pins west.
 
@@ -498,15 +501,20 @@ The block clock gate of section 7.1 is kept as one cell (a trunk gate), left
 where placement put it beside the logic of its enable, and the tree below it
 is built like a root's: when it closes, every buffer below it stops.
 Above it, ``core_clk`` has a short tree of its own to the trunk gate and to the
-few free registers; the tree builder delays their branch to the same latency
-as the rest. No clock pin is ever moved across the trunk gate.
+few free registers. The buffers between the clock pin and the trunk gate are
+set on the line from the pin to the gate, the first beside the pin. No clock
+pin is ever moved across the trunk gate.
 
 Each unit clock gate of the RTL is cloned after placement, one clone for each
 compact group of at most 24 of its registers within 36 um, and each clone is
 placed among its group and sized by it. The tree below the trunk gate is built
 down to these clones, so every clone is a leaf driver with no buffer below it,
 the same as the tree's own leaf buffers. Leaves that land more than 20 ps from
-the median register are moved to other taps below the same gate. Each SRAM's
+the median register are moved to other taps below the same gate. Leaves, and
+free registers, that still land more than 20 ps early get SLVT delay buffers
+ahead of their leaf driver, so that no delay buffer drives a register and the
+delay tracks the SLVT tree across corners. The tree is balanced on M7's wire
+figures, which came closest to the extracted tree of run R4. Each SRAM's
 clock gate is fed by a branch of its own from the root buffer below the trunk
 gate, timed to land 20 ps ahead of the median register, which gives the SRAM
 inputs part of their 50 ps hold. The limits are 350 ps of insertion and 80 ps

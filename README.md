@@ -10,104 +10,101 @@ lambda-weighted rank cost. It is hardened flat as one ASAP7 macro,
 
 ![Routed layout](runs/images/routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit `eef449e`,
-which adds the block clock gate that stops the whole core clock tree when
-there is no work. Run R4 took the frozen RTL from synthesis to a routed GDS
-with the flow of commit `8787705`, and the whole `signoff run` ran on the
-result. It ended `SIGNOFF FAIL`, with 24 checks passed, `slack` and `electrical` failed and `rtl` and `clocks` open (failed only under pending rows). `electrical` failed only on two rows of run R1 that nothing misses any more, which are now removed. Every miss stands in `signoff/pending` with its
-figure. The routed ECO stage did not run to its end in R4 (see the open
-items), so the sign-off ran on the detailed route.
-
-The flow at the head of `main` differs from R4's in the clock-tree stage
-(commit `b1b39df`), which now sets the buffers between the clock pin and the
-block clock gate on the line between them. Run R4b took that change from
-R4's placement through global routing. There, every core clock sink came
-80 ps earlier than in R4 and setup read -6.5 ps against -32.3 ps. R4b is not
-yet routed, so no figure in the table below comes from it.
+The design is **not signed off**. The RTL is frozen at commit `eef449e`.
+Run R5 took it from synthesis to a routed GDS on the locked outline (die
+285.82 x 191.97 um, 54,869 um2), with the flow of commits `c38567a` and
+`02d2a53` up to detailed routing, and put in every fix that R4's reports
+justified: the outline sized for the scan netlist, register names that keep
+their RTL bits through synthesis, clock delay buffers ahead of the leaf
+drivers in the tree's own SLVT family, a clock wire model that matches
+extraction, and hold repair with the kit's delay cells. The routed ECO stage
+now works (on R4's routed database it closed setup and hold), but it takes
+about two hours and did not run on R5. The sign-off items listed in the
+table ran on R5's final database; a whole `signoff run` did not.
 
 ## Targets
 
 The table below gives each target against its latest measured figure, from
-run R4 (RTL `eef449e`, flow `8787705`) and the sign-off run on its result,
-unless the row names another run. R4 repeated run R3 exactly up to the
-routed database. Run records are in [runs/](runs/runs.rst).
+run R5 (RTL `eef449e`, flow `02d2a53`) and the sign-off items that ran on its
+final database, unless the row names another run. Figures from R4 are those
+of its whole sign-off run (flow `8787705`). Run records are in
+[runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Cycles per superblock, largest of four throughput runs | 14,700 | 14,427 (big_then_small) | R4, `bench` | met |
-| Bench runs passing on the RTL | 12 of 12 | 12 of 12 (16 of 16 items) | R4, `bench` | met |
+| Bench runs passing on the RTL | 12 of 12 | 12 of 12 (16 of 16 items) | R4, `bench`; CI at `fd1be36` | met |
 | Bench runs on the synthesized and final netlists | every run | 24 of 24 items | R4, `gatesim` | met |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | R4, `mutants` | met |
 | Line and branch coverage | 90% / 90% | 100% / 99.4% | R4, `coverage` | met |
-| Setup at SS, routed, extracted | 0 ps | -8.6 ps, 3 endpoints, TNS -13.1 ps | R4, `slack` | open |
-| Hold at SS, TT and FF, routed, extracted | 0 ps | -19.0 ps at FF (9 endpoints), -17.5 ps at SS, -15.7 ps at TT, scan shift paths | R4, `slack` | open |
-| Core insertion delay, every sink, SS / FF | 350 ps | 406.2 ps / 277.4 ps | R4, clock report | open at SS |
-| Core skew, every sink, SS / FF | 80 ps | 92.2 ps / 61.4 ps (registers alone 65.4 / 51.0) | R4, clock report | open at SS |
-| SLVT share of cells | 25% | 14.5% of 139,082 | R4, clock report | met |
-| Clock pin slew at TT, port skew | 60 ps, `clocks` | 138.4 ps on 69 of 22,641 register clock pins; port skew passed | R4, `clocks` | open |
-| Slew, capacitance, fanout at SS, TT, FF | Liberty | no slew, capacitance or fanout miss | R4, `electrical` | met |
-| Starting utilization, aspect | 54%, 1.5:1 | 54.05%, 1.50 | R4, floorplan check | met |
-| DRC (kit deck), LVS, routing | clean | DRC 0 on 107 of 532 windows (stock-block rules aside); LVS 7 of 7 items; routing 6 of 6 items | R4, `drc`, `lvs`, `routing` | met |
-| Static IR drop per rail | 3% | 1.88% VDD, 2.01% VSS (ideal supplies on the M9 pins) | R4, `ir` | met |
-| Idle / quarter-load standard-cell power | 15% / 40% of full load | 4.3% / 37.9% (estimate: abstract SRAM views) | R4, `tests/power` | met |
-| Scan shift through every chain, routed netlist | 8 chains | 16 passed, 0 failed | R4, `tests/scan_shift` | met |
-| Four-state reset check (Icarus) | no unknown control output | 24 of 24 checks | R4, `make reset-x` | met |
-| Index-lane loop at SS, routed | 0 ps | +147.9 ps and +88.2 ps | R4, loop report | met |
-| Final netlist equal to the synthesized one | proved | proved | R4, `equiv` | met |
-| Final netlist against the RTL | proved | 524 of 22,919 registers differ | R4, `rtl` | open |
-| Placed cells, planned size | 50,000 | 139,082 (126,916 synthesized) | R4 | over plan, see below |
+| Die area | 54,300 to 55,350 um2 | 54,869 um2 (285.82 x 191.97 um) | R5, floorplan report | met |
+| Starting utilization, aspect | 54%, 1.5:1 | 53.98% of the scan netlist, 1.50 | R5, floorplan check | met |
+| Setup at SS, routed, extracted | 0 ps | -26.1 ps on 1 endpoint (lane pointer fanout into index lane 3) | R5, `slack` | open |
+| Hold at SS, TT and FF, routed, extracted | 0 ps | -10.7 ps at FF on 11 endpoints, -3.1 ps at SS on one scan input, scan shift hops | R5, `slack` | open |
+| Core insertion delay, every sink, SS / FF | 350 ps | 362.7 ps / 261.2 ps | R5, clock report | open at SS |
+| Core skew, every sink, SS / FF | 80 ps | 71.1 ps / 61.8 ps | R5, clock report | met |
+| SLVT share of cells | 25% | 14.7% of 136,548 | R5, clock report | met |
+| Clock pin slew at TT, port skew | 60 ps, `clocks` | 79.7 ps on 9 of 22,641 register clock pins (worst the AHB reset synchronizer); R4: 138.4 ps on 69 | R5, `clocks` | open |
+| Slew, capacitance, fanout at SS, TT, FF | Liberty | 39 to 50 pins over the 320 ps slew limit, worst 347 ps at SS, on the lane pointer's fanout buffers | R5, `electrical` | open |
+| DRC (kit deck), LVS, routing | clean | R5: router 0 violations, not judged by sign-off; R4: DRC 0 on 107 of 532 windows, LVS 7 of 7, routing 6 of 6 | R4, `drc`, `lvs`, `routing` | not run on R5 |
+| Static IR drop per rail | 3% | R4: 1.88% VDD, 2.01% VSS (ideal supplies on the M9 pins) | R4, `ir` | not run on R5 |
+| Idle / quarter-load standard-cell power | 15% / 40% of full load | 4.1% / 38.1% (estimate: abstract SRAM views) | R5, `tests/power` | met |
+| Scan shift through every chain, routed netlist | 8 chains | 16 passed, 0 failed | R5, `tests/scan_shift` | met |
+| Four-state reset check (Icarus) | no unknown control output | 24 of 24 checks | R5, `make reset-x` | met |
+| Final netlist equal to the synthesized one | proved | proved (6 of 6) | R5, `equiv` | met |
+| Final netlist against the RTL | proved | passed (7 of 8 items; the eighth is the stale pending row, now removed); 447 of 69,369 compare points rest on 20,000 random cycles | R5, `rtl` | met |
+| Placed cells, planned size | 50,000 | 136,548 (127,108 synthesized) | R5 | over plan, see below |
 
 The planned size of about 50,000 placed cells does not hold: synthesis at the
-smallest lane count gives 126,916 mapped ASAP7 cells, and the tree's gate
-clones and about 14,300 hold buffers bring the layout to 139,082. The
-specification records the measured size; no function was cut. At 54%
-starting utilization and 1.5:1, the scan netlist (126,908 cells, 18,667.9
-um2 of standard cells) gives a core of 281.36 x 187.57 um and a die of
-285.68 x 191.89 um (54,821 um2), from `make scan-outline` on R4. The
-floorplan was sized from the synthesized netlist, which the scan netlist
-fills to 57.37%.
+smallest lane count gives 127,108 mapped ASAP7 cells, and the tree's gate
+clones and 10,511 hold cells bring the layout to 136,548. The specification
+records the measured size; no function was cut. The outline is sized for the
+scan netlist (18,682 um2 of standard cells) at 54% and 1.5:1, which the
+floorplan check holds.
 
 ## Open items
 
 Each sign-off miss has a row in `signoff/pending`, and each miss of the
 project's own checks a row without a colon. In short:
 
-- Setup misses by 8.6 ps on three endpoints (the index control's lane phase
-  register into index lane 0's clock gate enables) and hold by 19.0 ps at FF
-  on scan shift paths into the block gate's hold counter, whose free-clock
-  flops land late at FF. The routed ECO (`flow/eco.tcl`) is the fix, but in
-  R4 its first setup move stopped with RSZ-0074: the incremental global
-  routes rebuilt from the routed database reached one of the 48 pins of a
-  net. A repair that does not read those routes has not been tried yet.
-- Core insertion at SS is 406.2 ps against 350 ps, and skew over every sink
-  is 92.2 ps against 80 ps (registers alone 65.4 ps; the earliest SRAM lands
-  27 ps ahead of the earliest register). The tree builder had put the root
-  buffers 148 um from the clock pin, so the block clock gate was reached at
-  157 ps. The clock-tree change of `b1b39df` reaches it at 78 ps; in R4b
-  every sink came 80 ps earlier at global routing, which would put the
-  extracted insertion near 327 ps. The skew after extraction is still
-  expected near 92 ps, since the SRAM branches are balanced on the placement
-  estimate.
-- The `clocks` check finds 69 register clock pins over the 60 ps slew limit
-  at TT, up to 138.4 ps. They hang on leaf nets that the clock-tree and
-  global-route stages lengthened with small delay buffers, which then drive
-  the registers themselves. A delay buffer ahead of the leaf driver, or a
-  stronger one, is the fix.
-- The `rtl` check finds 524 of 22,919 registers whose next states differ
-  from the RTL on R4's final netlist, the first in the neighbor cache's
-  `delta_bits`. The same check passed on R3's stitched netlist, and the
-  final netlist is proved equal to the synthesized one (`equiv`). The cause
-  is not yet found.
+- Setup misses by 26.1 ps at SS on one endpoint, a path from the palette
+  unit's lane pointer through a buffer that drives 84 loads into index lane
+  3. Hold misses by 10.7 ps at FF on scan shift hops between clock-tree
+  leaves. The routed ECO stage (`flow/eco.tcl`) repairs from the extracted
+  parasitics and reroutes only the touched nets; on R4's routed database it
+  took setup from -8.6 to +4.7 ps and FF hold from -19.0 to +0.6 ps with 71
+  cells, 0 DRC. It takes about two hours (two whole-die routing passes) and
+  did not run on R5.
+- Insertion at SS is 362.7 ps against 350 ps. The trunk branch brought it
+  43.5 ps earlier than R4, and skew now meets 80 ps (71.1 ps).
+- About 10,000 hold cells guard scan shift hops between leaves (10,084 of
+  15,343 such hops missed the hold margin before repair, against 45 of
+  7,284 inside one leaf). A re-stitch of each chain in leaf order after the
+  tree, tried on a scratch copy of R5's clock-tree database, cut the misses
+  at FF from 10,108 to 1,013 and passed the scan shift simulation. It is
+  the next flow change.
+- DRC, LVS, routing, IR, power, crossings, gatesim and the timing-exception
+  items of the sign-off command did not run on R5; their R4 verdicts stand
+  in the table with R4 named.
+- Slew misses 320 ps on 39 to 50 pins of the lane pointer's fanout buffers
+  at SS, TT and FF, seen only after extraction. The global-route repair saw
+  two on its estimates; the routed ECO's `repair_design` reads the
+  extraction.
+- Clock pin slew at TT misses 60 ps on 9 register pins (79.7 ps, the worst
+  on the AHB reset synchronizer), against 69 pins up to 138.4 ps in R4.
+- `make handoff` wrote every view from R5's database; its Liberty check
+  misses the 5 ps tolerance on the result clock-to-output arc (5.25 ps at
+  SS, 5.51 ps at FF). Release 1.0 waits for sign-off.
 - Two drawn mutants survive that change no output: the rank-cost table's
   `read_offset >= 70` with bit 0 inverted (70 is even) and one term of a
   formatter word gate's enable that another term implies (a formal proof
   over the formatter and the map banks shows it). A third, a bit of the
   block gate's hold counter, keeps the core clock running and changes
   power only, which the bench cannot see at the ports. The bars are met.
-- CI took 48 min 50 s on a clean clone against the 20-minute aim, 26
-  minutes of it in timing- and routability-driven global placement. CI now
-  places without those passes (240 s instead of 1,589 s), which should bring
-  it to about 26 minutes. A whole CI has not been run since that change.
+- CI took 26 min 54 s on a clean clone of `fd1be36` with an empty HOME,
+  beside a detailed route, against the 20-minute aim. Synthesis (572 s) and
+  the early run's constraint items (570 s) bound it now that CI places
+  without the timing and routability passes (201 s instead of 1,589 s).
 
 ## Using the repository
 
@@ -131,10 +128,15 @@ routability passes, because its checks judge structure, constraints,
 floorplan targets and taps, not timing. The placement mode is an input of
 the placement stage, and `build/flow/`, which the sign-off configuration
 names, refuses the quick mode, so a quick placement never reaches sign-off.
-The flow side sets the length of CI. Synthesis (514 s), floorplan, power grid
-and scan (219 s), the quick placement (240 s on R4's scan database) and the
-early run (600 s, its constraint items) follow one another, about 26 minutes
-in all, while the tests take about 16.
+The flow side sets the length of CI. Synthesis (572 s), floorplan, power grid
+and scan (265 s), the quick placement (201 s) and the early run (570 s, its
+constraint items) follow one another, 26 min 54 s in all on a clean clone of
+`fd1be36`, while the tests take about 16 minutes.
+
+`make handoff` writes every view that chip integration receives (GDS, LEF
+abstract, netlists, SPEF, standalone SDC and Liberty models at SS and FF)
+into `build/handoff/` from the final database and checks each one; the
+integration notes list them.
 
 `make signoff` builds every result from a clean checkout to the GDS in
 `build/flow/` and then runs the sign-off command and the project's own
