@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 set_thread_count $route_thread_count
 
 read_corner_stage 5_4_scan_stitch
@@ -175,6 +176,8 @@ clock_tree_synthesis -clk_nets [concat {core_clk hclk} $trunk_nets] \
   -root_buf $tree_root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_diameter \
+  -macro_clustering_size $tree_gate_cluster_size \
+  -macro_clustering_max_diameter $tree_gate_cluster_diameter \
   -repair_clock_nets -apply_ndr none
 
 # Port budgets follow the built tree
@@ -399,6 +402,81 @@ while {[llength $free_pins] > 0} {
 }
 puts "free registers: $trimmed delay buffers of the tree builder taken out"
 
+# A free leaf whose registers lie far apart is cut at the widest gap between
+# them until each part fits the span. Each part gets a copy of the leaf driver
+# on the same parent, at the part's centre, so the branch keeps its depth. One
+# leaf of seven registers over 96 x 56 um (the hold counter and the reset
+# synchronizers) gave its far registers 79.7 ps of slew at TT (run R5),
+# against 60 ps.
+proc pin_point {pin} {
+  return [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+}
+
+proc spatial_parts {pins span} {
+  if {[llength $pins] < 2} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins {lindex [pin_point $pin] 0}]
+  set ys [lmap pin $pins {lindex [pin_point $pin] 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span} {
+    return [list $pins]
+  }
+  set axis  [expr {$width >= $height ? 0 : 1}]
+  set keyed [lsort -integer -index 1 [lmap pin $pins {list $pin [lindex [pin_point $pin] $axis]}]]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $keyed]} {incr index} {
+    set gap [expr {[lindex $keyed $index 1] - [lindex $keyed [expr {$index - 1}] 1]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [concat \
+    [spatial_parts [lmap item [lrange $keyed 0 [expr {$cut - 1}]] {lindex $item 0}] $span] \
+    [spatial_parts [lmap item [lrange $keyed $cut end] {lindex $item 0}] $span]]
+}
+
+set free_split 0
+foreach {name pins} $free_groups {
+  set parts [spatial_parts $pins [expr {round($free_leaf_span * $dbu)}]]
+  if {[llength $parts] == 1} {
+    continue
+  }
+  set net    [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  set parent [[clock_input $driver] getNet]
+  dict unset free_groups $name
+  foreach part $parts {
+    if {$part eq [lindex $parts 0]} {
+      set inst     $driver
+      set part_net $net
+    } else {
+      set inst     [odb::dbInst_create $block [$driver getMaster] free_clock_split_$free_split]
+      set part_net [odb::dbNet_create $block free_clock_split_${free_split}_clock]
+      $part_net setSigType CLOCK
+      [clock_input $inst] connect $parent
+      [$inst findITerm Y] connect $part_net
+      foreach pin $part {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      incr free_split
+    }
+    set xs [lmap pin $part {lindex [pin_point $pin] 0}]
+    set ys [lmap pin $part {lindex [pin_point $pin] 1}]
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setPlacementStatus PLACED
+    dict set free_groups [$part_net getName] $part
+  }
+  puts "free registers on $name: [llength $parts] parts, one driver each"
+}
+estimate_parasitics -placement
+
 # The delay buffers come from the tree's own family, so that the free
 # registers track the tree across corners
 set free_master  [$db findMaster $free_delay_buffer]
@@ -495,6 +573,22 @@ foreach {pin net gate} $sram_clock_pins {
   set sram_pin [dict get $sram_clock_inputs [$pin getInst]]
   puts [format "%s on %s at %.1f ps" [[$pin getInst] getName] [[[$gate findITerm CLK] getNet] getName] [rise_arrival $sram_pin]]
 }
+
+# ------------------------------------------------------------------------------
+# Scan chains by leaf
+# ------------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree, so two thirds of
+# their hops ran between leaves, and 10,084 of those 15,343 hops missed the
+# hold margin before repair, against 45 of the 7,284 inside one leaf (run R5).
+# Each chain is stitched again in leaf order, keeping its ports, domain and
+# length. Leaf membership is final here, after the free registers' and the
+# SRAM gates' branches.
+set chains_before [write_chain_report $chain_plan $report_dir/6_1_cts.chains_before.rpt]
+set removed [restitch_scan_chains [leaf_scan_order [read_scan_chains $chain_plan] $first_stage]]
+set chains_after [write_chain_report $chain_plan $report_dir/6_1_cts.chains.rpt]
+puts [format "scan chains by leaf: %d cells taken off SI paths, hops between leaves %d -> %d, chain wire %.0f -> %.0f um" \
+  $removed [lindex $chains_before 3] [lindex $chains_after 3] [lindex $chains_before 1] [lindex $chains_after 1]]
 
 detailed_placement
 estimate_parasitics -placement

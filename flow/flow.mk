@@ -213,7 +213,7 @@ final-loop-report: $(FLOW_DIR)/6_final.odb
 scan-stitch: $(FLOW_DIR)/5_4_scan_stitch.odb
 
 $(FLOW_DIR)/5_4_scan_stitch.odb: $(call flow_digest,5_4_scan_stitch,$(FLOW_DIR)/5_4_scan_stitch.odb, \
-                                   flow/scan_stitch.tcl $(FLOW_COMMON)) \
+                                   flow/scan_stitch.tcl flow/scan_chains.tcl $(FLOW_COMMON)) \
                                  $(FLOW_DIR)/5_3_detail_place.odb
 	$(call flow_run,5_4_scan_stitch,$(call flow_openroad,scan_stitch))
 
@@ -248,7 +248,7 @@ $(FLOW_DIR)/lib/.copied_fast:
 	@touch $@
 
 $(FLOW_DIR)/6_1_cts.odb: $(call flow_digest,6_1_cts,$(FLOW_DIR)/6_1_cts.odb, \
-                           flow/cts.tcl $(FLOW_ROUTE) $(FLOW_SDC)) \
+                           flow/cts.tcl flow/scan_chains.tcl $(FLOW_ROUTE) $(FLOW_SDC)) \
                          $(FLOW_DIR)/5_4_scan_stitch.odb $(FLOW_DIR)/lib/.copied_fast
 	$(call flow_run,6_1_cts,$(call flow_route_openroad,cts))
 

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 read_stage 5_3_detail_place
 
@@ -11,19 +12,12 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # ------------------------------------------------------------------------------
-# Chain plan
+# Stitch settings
 # ------------------------------------------------------------------------------
-
-#                 clock     chains
-set chain_plan {
-                  core_clk  {0 1 2 3 4 5 6}
-                  hclk      {7}
-}
 
 # Rows of flops are swept in bands this tall, close to the square root of three
 # times the area per flop, which keeps each chain's wire near its minimum
 set band_height_um  2.7
-set first_stage     {*stage0_q*}
 set out_buffer      $pass_buffer
 
 # ------------------------------------------------------------------------------
@@ -120,35 +114,7 @@ dict for {clock chain_ids} $chain_plan {
       [snake [lrange $strip 0 [expr {$half - 1}]] $band 1] \
       [snake [lrange $strip $half end] $band 0]]
 
-    # The flop nearest the end that is clocked straight from the port, and is
-    # no synchronizer's first stage, moves to the end: the flow's timer leaves
-    # a flop behind a clock gate held open by SE untimed, and scan_out with it.
-    # Behind the block clock gate only a few flops are free, and a chain far
-    # from them ends on its last flop that is no first stage; sign-off times
-    # that gated end.
-    set tail [expr {[llength $order] - 1}]
-    set fallback -1
-    while {$tail >= 0} {
-      set candidate [lindex $order $tail]
-      if {![string match $first_stage [$candidate getName]]} {
-        if {$fallback < 0} {
-          set fallback $tail
-        }
-        set clock_net [[$candidate findITerm CLK] getNet]
-        if {[llength [$clock_net getBTerms]] > 0} {
-          break
-        }
-      }
-      incr tail -1
-    }
-    if {$tail < 0} {
-      set tail $fallback
-    }
-    if {$tail < 0} {
-      error "chain $chain has no flop to end on that is no synchronizer's first stage"
-    }
-    set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
-
+    set order [chain_with_end $order $first_stage]
     dict set chains $chain [dict create clock $clock flops $order]
     set first $last
   }
@@ -211,31 +177,7 @@ check_placement -verbose -report_file_name $report_dir/5_4_check_placement.rpt
 # Chain report
 # ------------------------------------------------------------------------------
 
-# SDFH stores SI and drives QN, so every flop inverts and a chain of odd length
-# returns its input inverted
-set report [open $report_dir/5_4_scan_stitch.chains.rpt w]
-puts $report [format "%-5s %-9s %6s %8s %-7s %-50s %s" \
-  chain domain length wire_um parity first_flop last_flop]
-dict for {chain plan} $chains {
-  set flops  [dict get $plan flops]
-  set length [llength $flops]
-  set in_box  [[$block findBTerm scan_in\[$chain\]] getBBox]
-  set out_box [[$block findBTerm scan_out\[$chain\]] getBBox]
-  set points  [list [list [$in_box xMin] [$in_box yMin]]]
-  foreach inst $flops {
-    lappend points [$inst getLocation]
-  }
-  lappend points [list [$out_box xMin] [$out_box yMin]]
-  set wire 0
-  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
-    set wire [expr {$wire + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-  }
-  set parity [expr {$length % 2 ? "invert" : "true"}]
-  puts $report [format "%-5d %-9s %6d %8.0f %-7s %-50s %s" $chain [dict get $plan clock] $length \
-    [expr {double($wire) / [$block getDefUnits]}] $parity \
-    [[lindex $flops 0] getName] [[lindex $flops end] getName]]
-}
-close $report
+write_chain_report $chain_plan $report_dir/5_4_scan_stitch.chains.rpt
 puts "stitched [dict size $chains] chains"
 
 write_stage 5_4_scan_stitch

@@ -94,6 +94,18 @@ set cut_pitch_m6_m7   0.078
 set cut_pitch_m8_m9   0.114
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Chains by clock domain. No chain ends on a synchronizer's first stage.
+#                 clock     chains
+set chain_plan {
+                  core_clk  {0 1 2 3 4 5 6}
+                  hclk      {7}
+}
+set first_stage     {*stage0_q*}
+
+# ------------------------------------------------------------------------------
 # Placement and routing layers
 # ------------------------------------------------------------------------------
 
@@ -140,6 +152,15 @@ set hold_delay_cells    {HB*xp67_ASAP7_75t_*}
 set tree_cluster_size           30
 set tree_cluster_diameter       50
 
+# The tree builder takes the clock gates below the block gate for macro sinks
+# and grouped them four to a leaf buffer (CTS-0029), 395 leaves seven buffers
+# deep, which made most of the 362.7 ps insertion at SS (run R5). In groups of
+# up to ten within 45 um the gated tree is six buffers deep, and the registers'
+# mean arrival at the clock tree stage fell from 326.2 to 312.8 ps; groups of
+# 16 within 60 um left no tap near one SRAM gate within 100 ps of its target.
+set tree_gate_cluster_size      10
+set tree_gate_cluster_diameter  45
+
 # Clock gates are cloned into groups that one gate drives without a buffer,
 # and sized by the group's register count. Groups of up to 32 registers on
 # ICGx4 gave 162 register clock pins 80.5 ps of slew at TT (run R1), against
@@ -164,6 +185,10 @@ set trunk_gate_master           ICGx5_ASAP7_75t_SL
 # track it across corners (LVT ones put free flops 44 ps late at FF, run R4).
 set free_delay_buffer           BUFx2_ASAP7_75t_SL
 set free_delay_stages           24
+
+# A free leaf wider than this (um, width plus height of its registers' box)
+# gets one driver a part
+set free_leaf_span              40
 
 # Leaf drivers outside the window around the median arrival move to a tap
 # that brings them at least the gain closer

@@ -7,8 +7,10 @@
 # Usage: [SCAN_ODB=DATABASE.odb] tests/scan_shift/run.sh [NETLIST.v]
 # The netlist is written from $SCAN_ODB, by default the stitched database
 # $FLOW_DIR/5_4_scan_stitch.odb. A netlist given on the command line takes its
-# place, so that an edited copy can be checked. The chain report is always the
-# stitch stage's, because later stages keep the chains.
+# place, so that an edited copy can be checked. The chain report is the stitch
+# stage's for the stitched database, and the clock tree stage's for every later
+# one, since that stage stitches the chains again in leaf order and later
+# stages keep them.
 
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -18,7 +20,10 @@ FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 ODB=${SCAN_ODB:-$FLOW_DIR/5_4_scan_stitch.odb}
 STAGE=$(basename "$ODB" .odb)
 BUILD=$FLOW_DIR/scan_shift/$STAGE
-CHAIN_REPORT=$FLOW_DIR/reports/5_4_scan_stitch.chains.rpt
+case $STAGE in
+    5_4_scan_stitch) CHAIN_REPORT=$FLOW_DIR/reports/5_4_scan_stitch.chains.rpt ;;
+    *)               CHAIN_REPORT=$FLOW_DIR/reports/6_1_cts.chains.rpt ;;
+esac
 KIT_MODELS=$FLOW_HOME/platforms/asap7/verilog/stdcell
 SRAM_MODELS="tb/fakeram_256x128.v tb/fakeram_256x64.v"
 CHAIN_COUNT=8
@@ -67,7 +72,7 @@ for flavour in R L SL; do
     sed "s/_ASAP7_75t_R;/_ASAP7_75t_$flavour;/" "$KIT_MODELS/empty.v"
 done > "$BUILD/empty.v"
 
-awk 'NR > 1 { print $1, $3, ($5 == "invert") }' "$CHAIN_REPORT" > "$BUILD/chains.txt"
+awk 'NR > 1 && $1 != "total" { print $1, $3, ($5 == "invert") }' "$CHAIN_REPORT" > "$BUILD/chains.txt"
 [ "$(wc -l < "$BUILD/chains.txt")" -eq $CHAIN_COUNT ] || fail "$CHAIN_REPORT does not list $CHAIN_COUNT chains"
 
 # ------------------------------------------------------------------------------

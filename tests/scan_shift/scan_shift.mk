@@ -10,6 +10,6 @@ SCAN_SHIFT_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 scan-shift: $(FLOW_DIR)/5_4_scan_stitch.odb
 	$(SCAN_SHIFT_DIR)/run.sh
 
-# The routed netlist keeps the chains of the stitch stage and its report
+# The routed netlist keeps the chains of the clock tree stage and its report
 scan-shift-final: $(FLOW_DIR)/6_final.odb
 	SCAN_ODB=$(FLOW_DIR)/6_final.odb $(SCAN_SHIFT_DIR)/run.sh
