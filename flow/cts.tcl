@@ -176,8 +176,6 @@ clock_tree_synthesis -clk_nets [concat {core_clk hclk} $trunk_nets] \
   -root_buf $tree_root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_diameter \
-  -macro_clustering_size $tree_gate_cluster_size \
-  -macro_clustering_max_diameter $tree_gate_cluster_diameter \
   -repair_clock_nets -apply_ndr none
 
 # Port budgets follow the built tree

@@ -153,13 +153,11 @@ set tree_cluster_size           30
 set tree_cluster_diameter       50
 
 # The tree builder takes the clock gates below the block gate for macro sinks
-# and grouped them four to a leaf buffer (CTS-0029), 395 leaves seven buffers
-# deep, which made most of the 362.7 ps insertion at SS (run R5). In groups of
-# up to ten within 45 um the gated tree is six buffers deep, and the registers'
-# mean arrival at the clock tree stage fell from 326.2 to 312.8 ps; groups of
-# 16 within 60 um left no tap near one SRAM gate within 100 ps of its target.
-set tree_gate_cluster_size      10
-set tree_gate_cluster_diameter  45
+# and groups them four to a leaf buffer (CTS-0029), seven buffers deep. Groups
+# of up to ten within 45 um (run R6) put the registers' mean 10 ps earlier,
+# but the longer leaf nets came out later on extraction than on M7's figures:
+# the latest sink at SS rose from 362.7 to 381.5 ps and skew from 71.1 to
+# 98.2 ps. The builder's own grouping stands.
 
 # Clock gates are cloned into groups that one gate drives without a buffer,
 # and sized by the group's register count. Groups of up to 32 registers on
