@@ -100,9 +100,11 @@ The state of each cover, as measured, is given below.
    R9     config: writes while busy get ERROR and change nothing; pause,  covered
           drain, write and resume
    R10    degenerate: one-color luma and uniform chroma give no palette   covered
-   R11    127,108 cells at synthesis and 136,548 placed cells after the   covered
-          tree, hold repair and routing (run R5; runs R3 and R4:
-          126,916 and 139,082); the planned size is corrected
+   R11    127,108 cells at synthesis; 127,168 cells after the tree,       covered
+          hold repair and global routing with the scan chains in leaf
+          order (run R6, 2,595 hold cells), against 136,548 in R5
+          (10,511 hold cells; runs R3 and R4: 126,916 and 139,082
+          after routing); the planned size is corrected
           (specification, section 4.7)
    R12    density and congestion maps of P1 and P4 (run records)          covered
    S1     every run keeps eight credits with ``cmd_ready`` high; no       covered

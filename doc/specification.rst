@@ -19,7 +19,7 @@ results go to the entropy coder.
 
 The block is hardened flat as one ASAP7 macro, ``madoc_pal``, and closed at
 900 MHz (1.111 ns) at the SS corner, 0.63 V and 100 C, with hold also closed at
-FF. It holds eight SRAM macros and about 139,000 placed cells (section 4.7).
+FF. It holds eight SRAM macros and about 127,000 placed cells (section 4.7).
 Its ports, packets and registers are given in the madoc_pal interface
 document.
 
@@ -280,7 +280,9 @@ cells and 22,600 flops, with 17,000 um2 of standard-cell area. The planned size
 is therefore corrected to the measured one, and ``DISTANCE_LANES`` stays at 4.
 No function was cut. With the frozen RTL, synthesis gives 127,108 cells (run
 R5); after the clock tree (with its gate clones), hold repair and routing the
-layout holds 136,548 cells, fill, decap and taps aside, of which 10,511 are
+layout held 136,548 cells, fill, decap and taps aside, of which 10,511 were
+hold cells. With the scan chains stitched again in leaf order after the tree
+(run R6), it holds 127,168 cells after global routing, of which 2,595 are
 hold cells. The largest units are listed below, from
 the synthesis report of the run recorded as P4.
 
@@ -449,7 +451,10 @@ The modes are listed below.
    =======  ==============  ===========  ===============================================
 
 Scan chains never mix clock domains, and none ends on a synchronizer's first
-stage.
+stage. They are stitched by location after placement, and again after the
+clock tree in leaf order: each chain keeps its ports, domain and length, and
+visits the leaves of its strip one after another, so that most shift hops
+join two flops on one leaf net and need no hold buffer.
 
 8. Floorplan
 ============
@@ -509,12 +514,17 @@ Each unit clock gate of the RTL is cloned after placement, one clone for each
 compact group of at most 24 of its registers within 36 um, and each clone is
 placed among its group and sized by it. The tree below the trunk gate is built
 down to these clones, so every clone is a leaf driver with no buffer below it,
-the same as the tree's own leaf buffers. Leaves that land more than 20 ps from
+the same as the tree's own leaf buffers. The tree builder groups the clones
+four to a leaf buffer; larger groups (ten within 45 um, run R6) came out
+later on extraction. Leaves that land more than 20 ps from
 the median register are moved to other taps below the same gate. Leaves, and
 free registers, that still land more than 20 ps early get SLVT delay buffers
 ahead of their leaf driver, so that no delay buffer drives a register and the
 delay tracks the SLVT tree across corners. The tree is balanced on M7's wire
-figures, which came closest to the extracted tree of run R4. Each SRAM's
+figures, which came closest to the extracted tree of run R4. A free leaf whose
+registers spread wider than 40 um (width plus height) gets one driver for each
+part, on the same parent, so that its far registers keep their clock slew.
+Each SRAM's
 clock gate is fed by a branch of its own from the root buffer below the trunk
 gate, timed to land 20 ps ahead of the median register, which gives the SRAM
 inputs part of their 50 ps hold. The limits are 350 ps of insertion and 80 ps

@@ -14,7 +14,7 @@ Every run of the flow that decided something is listed below, failed ones too.
 Timing is setup at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty. Up to
 P5 it comes from estimated placement parasitics and ideal clocks, so it is an
 estimate; C1, C2 and R3a have a built tree and placement or global-route
-parasitics, and R1, R2, R3, R4 and R5 extracted parasitics (R4b:
+parasitics, and R1, R2, R3, R4, R5 and R6 extracted parasitics (R4b:
 global-route parasitics). Hold is before the clock tree and before hold repair up to P5,
 and at FF after repair from C1 on (R3a: at the clock-tree stage, on scan shift
 paths). Overflow is that of the global route. Area is standard-cell area after
@@ -39,6 +39,8 @@ synthesis. Each run has a record in this folder.
    R4    eef449e     8787705            detail route  -8.6       -13.1       -19.0     0         0      17,018
    R4b   eef449e     b1b39df            global route  -6.5       -11.9       -3.7      0         --     17,018
    R5    eef449e     c38567a, 02d2a53   detail route  -26.1      -26.1       -10.7     0         0      17,032
+   R5e   eef449e     fd1be36            routed ECO    stopped    --          --        --        --     17,032
+   R6    eef449e     c25ddf7            detail route  -8.9       -14.4       -56.4     0         0      17,032
    ====  ==========  =================  ============  =========  ==========  ========  ========  =====  =========
 
 The RTL column gives the commit whose ``rtl/`` the run synthesized; P3 took
@@ -59,3 +61,4 @@ and ``constraints/`` match the scripts that ran.
 - R3a and R3 (block clock gate, frozen RTL to GDS, sign-off): ``r3_block_gate.rst``
 - R4 and R4b (frozen RTL to GDS and whole sign-off, trunk branch): ``r4_route_eco.rst``
 - R5 (locked outline, closure fixes, routed ECO on R4): ``r5_outline_closure.rst``
+- R5e and R6 (routed ECO on R5, stopped; whole sign-off run on R5; scan chains in leaf order, gate groups, free leaf split): ``r6_leaf_chains.rst``

@@ -11,87 +11,94 @@ lambda-weighted rank cost. It is hardened flat as one ASAP7 macro,
 ![Routed layout](runs/images/routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit `eef449e`.
-Run R5 took it from synthesis to a routed GDS on the locked outline (die
-285.82 x 191.97 um, 54,869 um2), with the flow of commits `c38567a` and
-`02d2a53` up to detailed routing, and put in every fix that R4's reports
-justified: the outline sized for the scan netlist, register names that keep
-their RTL bits through synthesis, clock delay buffers ahead of the leaf
-drivers in the tree's own SLVT family, a clock wire model that matches
-extraction, and hold repair with the kit's delay cells. The routed ECO stage
-now works (on R4's routed database it closed setup and hold), but it takes
-about two hours and did not run on R5. The sign-off items listed in the
-table ran on R5's final database; a whole `signoff run` did not.
+Run R5 (flow `c38567a` and `02d2a53`) took it from synthesis to a routed GDS
+on the locked outline (die 285.82 x 191.97 um, 54,869 um2), and the
+sign-off command then ran whole on R5's final database: 25 checks passed,
+`slack`, `clocks` and `electrical` are open under pending rows, and `record`
+failed on the stale figures of R4 in `runs/signoff.csv`. Run R6 (flow
+`c25ddf7`, from R5's stitched database) routed clean with the scan chains
+stitched again in clock-tree leaf order, 8,169 fewer cells than R5, and the
+scan shift test passed on it; its larger clock-gate groups made the clock
+tree worse after extraction (skew 98.2 ps at SS), so they are taken back
+out of the flow at the current commit. The routed ECO stage has not yet
+reached a routed database of R5 or R6: on R5 it was stopped in its second
+routing iteration to free memory for R6's route. The layout picture is R5's.
 
 ## Targets
 
-The table below gives each target against its latest measured figure, from
-run R5 (RTL `eef449e`, flow `02d2a53`) and the sign-off items that ran on its
-final database, unless the row names another run. Figures from R4 are those
-of its whole sign-off run (flow `8787705`). Run records are in
-[runs/](runs/runs.rst).
+The table below gives each target against its measured figure. Flow and
+timing figures come from run R6 (RTL `eef449e`, flow `c25ddf7`) and the
+sign-off items that ran on its final database, with R5's beside them where
+R5 was better; the checks that ran only in the whole sign-off run come from
+R5 (flow `02d2a53`), and the bench, mutant and coverage figures are those of
+that run on the RTL. Run records are in [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Cycles per superblock, largest of four throughput runs | 14,700 | 14,427 (big_then_small) | R4, `bench` | met |
-| Bench runs passing on the RTL | 12 of 12 | 12 of 12 (16 of 16 items) | R4, `bench`; CI at `fd1be36` | met |
-| Bench runs on the synthesized and final netlists | every run | 24 of 24 items | R4, `gatesim` | met |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | R4, `mutants` | met |
-| Line and branch coverage | 90% / 90% | 100% / 99.4% | R4, `coverage` | met |
-| Die area | 54,300 to 55,350 um2 | 54,869 um2 (285.82 x 191.97 um) | R5, floorplan report | met |
+| Cycles per superblock, largest of four throughput runs | 14,700 | 14,427 (big_then_small); workload 13,685 | R4 and R5, `bench` | met |
+| Bench runs passing on the RTL | 12 of 12 | 16 of 16 items | R5, `bench`; CI at `c25ddf7` | met |
+| Bench runs on the synthesized and final netlists | every run | 24 of 24 items | R5, `gatesim` | met |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | R5, `mutants`; CI at `c25ddf7` | met |
+| Line and branch coverage | 90% / 90% | 100% / 99.4% (R4); 3 of 3 items (R5 and CI at `c25ddf7`) | R4 and R5, `coverage` | met |
+| Die area | 54,300 to 55,350 um2 | 54,869 um2 (285.82 x 191.97 um) | R5 and R6, `placement` | met |
 | Starting utilization, aspect | 54%, 1.5:1 | 53.98% of the scan netlist, 1.50 | R5, floorplan check | met |
-| Setup at SS, routed, extracted | 0 ps | -26.1 ps on 1 endpoint (lane pointer fanout into index lane 3) | R5, `slack` | open |
-| Hold at SS, TT and FF, routed, extracted | 0 ps | -10.7 ps at FF on 11 endpoints, -3.1 ps at SS on one scan input, scan shift hops | R5, `slack` | open |
-| Core insertion delay, every sink, SS / FF | 350 ps | 362.7 ps / 261.2 ps | R5, clock report | open at SS |
-| Core skew, every sink, SS / FF | 80 ps | 71.1 ps / 61.8 ps | R5, clock report | met |
-| SLVT share of cells | 25% | 14.7% of 136,548 | R5, clock report | met |
-| Clock pin slew at TT, port skew | 60 ps, `clocks` | 79.7 ps on 9 of 22,641 register clock pins (worst the AHB reset synchronizer); R4: 138.4 ps on 69 | R5, `clocks` | open |
-| Slew, capacitance, fanout at SS, TT, FF | Liberty | 39 to 50 pins over the 320 ps slew limit, worst 347 ps at SS, on the lane pointer's fanout buffers | R5, `electrical` | open |
-| DRC (kit deck), LVS, routing | clean | R5: router 0 violations, not judged by sign-off; R4: DRC 0 on 107 of 532 windows, LVS 7 of 7, routing 6 of 6 | R4, `drc`, `lvs`, `routing` | not run on R5 |
-| Static IR drop per rail | 3% | R4: 1.88% VDD, 2.01% VSS (ideal supplies on the M9 pins) | R4, `ir` | not run on R5 |
+| Setup at SS, routed, extracted | 0 ps | -8.9 ps on 3 endpoints (the palette unit's format pointer into the cache's zero flags); R5: -26.1 ps on 1 | R6, `slack` | open |
+| Hold at SS, TT and FF, routed, extracted | 0 ps | -56.4 ps at FF on 327 endpoints, -37.6 ps at TT, -14.4 ps at SS, from the clock spread of R6's tree; R5: -10.7 ps at FF on 11 | R6, `slack` | open |
+| Core insertion delay, every sink, SS / FF | 350 ps | 381.5 ps / 285.4 ps; best R5: 362.7 ps / 261.2 ps | R6 and R5, clock report | open at SS |
+| Core skew, every sink, SS / FF | 80 ps | 98.2 ps / 94.2 ps; R5: 71.1 ps / 61.8 ps | R6 and R5, clock report | open in R6, met in R5 |
+| SLVT share of cells | 25% | 15.6% | R6, clock report | met |
+| Clock pin slew at TT, port skew | 60 ps, `clocks` | 68.5 ps on 13 of 22,641 register clock pins (worst `u_index_control/done_cost_y[3]`); the split free leaf took R5's worst (79.7 ps on the AHB reset synchronizer) off the list; port skew 34.0 ps | R6, `clocks` | open |
+| Slew, capacitance, fanout at SS, TT, FF | Liberty | 88 to 106 pins over the 320 ps slew limit, worst 380 ps at FF; R5: 39 to 50 | R6, `electrical` | open |
+| DRC (kit deck), LVS, routing | clean | DRC 0 on 116 of 580 windows, LVS 7 of 7, routing 6 of 6 (R6: routing 6 of 6, router 0 violations) | R5, `drc`, `lvs`, `routing` | met |
+| Static IR drop per rail | 3% | 2.02% (14.2 mV), ideal supplies on the M9 pins | R5, `ir` | met |
+| Power, every mode | `power` | 46.1 mW, 21.0 mW of it the SRAMs (estimate: abstract SRAM views) | R5, `power` | met |
 | Idle / quarter-load standard-cell power | 15% / 40% of full load | 4.1% / 38.1% (estimate: abstract SRAM views) | R5, `tests/power` | met |
-| Scan shift through every chain, routed netlist | 8 chains | 16 passed, 0 failed | R5, `tests/scan_shift` | met |
-| Four-state reset check (Icarus) | no unknown control output | 24 of 24 checks | R5, `make reset-x` | met |
-| Final netlist equal to the synthesized one | proved | proved (6 of 6) | R5, `equiv` | met |
-| Final netlist against the RTL | proved | passed (7 of 8 items; the eighth is the stale pending row, now removed); 447 of 69,369 compare points rest on 20,000 random cycles | R5, `rtl` | met |
-| Placed cells, planned size | 50,000 | 136,548 (127,108 synthesized) | R5 | over plan, see below |
+| Clock domain crossings | `crossings` | 6 of 6 items | R5, `crossings` | met |
+| Scan shift through every chain, routed netlist | 8 chains | 16 passed, 0 failed | R6, `tests/scan_shift` | met |
+| Four-state reset check (Icarus) | no unknown control output | 24 of 24 checks | CI at `c25ddf7`, `make reset-x` | met |
+| Final netlist equal to the synthesized one | proved | proved (6 of 6) | R6, `equiv` | met |
+| Final netlist against the RTL | proved | passed (7 of 7); 447 of 69,369 compare points rest on 20,000 random cycles | R5, `rtl` | met |
+| Figures against `runs/signoff.csv` | within 2% | R5 failed on R4's recorded areas; 12 figures renewed from R6 with `--record` (bench and power kept) | R5 and R6, `record` | compared at the next run |
+| Placed cells, planned size | 50,000 | 127,168 cells after global route (R5: 136,548) | R6 | over plan, see below |
 
 The planned size of about 50,000 placed cells does not hold: synthesis at the
 smallest lane count gives 127,108 mapped ASAP7 cells, and the tree's gate
-clones and 10,511 hold cells bring the layout to 136,548. The specification
-records the measured size; no function was cut. The outline is sized for the
-scan netlist (18,682 um2 of standard cells) at 54% and 1.5:1, which the
-floorplan check holds.
+clones and about 2,600 hold cells bring the layout to 127,168 after global
+routing in R6 (R5, with chains stitched only by location, had 10,511 hold
+cells and 136,548). The specification records the measured size; no function
+was cut. The outline is sized for the scan netlist (18,682 um2 of standard
+cells) at 54% and 1.5:1, which the floorplan check holds.
 
 ## Open items
 
 Each sign-off miss has a row in `signoff/pending`, and each miss of the
 project's own checks a row without a colon. In short:
 
-- Setup misses by 26.1 ps at SS on one endpoint, a path from the palette
-  unit's lane pointer through a buffer that drives 84 loads into index lane
-  3. Hold misses by 10.7 ps at FF on scan shift hops between clock-tree
-  leaves. The routed ECO stage (`flow/eco.tcl`) repairs from the extracted
-  parasitics and reroutes only the touched nets; on R4's routed database it
-  took setup from -8.6 to +4.7 ps and FF hold from -19.0 to +0.6 ps with 71
-  cells, 0 DRC. It takes about two hours (two whole-die routing passes) and
-  did not run on R5.
-- Insertion at SS is 362.7 ps against 350 ps. The trunk branch brought it
-  43.5 ps earlier than R4, and skew now meets 80 ps (71.1 ps).
-- About 10,000 hold cells guard scan shift hops between leaves (10,084 of
-  15,343 such hops missed the hold margin before repair, against 45 of
-  7,284 inside one leaf). A re-stitch of each chain in leaf order after the
-  tree, tried on a scratch copy of R5's clock-tree database, cut the misses
-  at FF from 10,108 to 1,013 and passed the scan shift simulation. It is
-  the next flow change.
-- DRC, LVS, routing, IR, power, crossings, gatesim and the timing-exception
-  items of the sign-off command did not run on R5; their R4 verdicts stand
-  in the table with R4 named.
-- Slew misses 320 ps on 39 to 50 pins of the lane pointer's fanout buffers
-  at SS, TT and FF, seen only after extraction. The global-route repair saw
-  two on its estimates; the routed ECO's `repair_design` reads the
-  extraction.
-- Clock pin slew at TT misses 60 ps on 9 register pins (79.7 ps, the worst
-  on the AHB reset synchronizer), against 69 pins up to 138.4 ps in R4.
+- Hold and skew: R6's clock-gate groups of ten made longer leaf nets that
+  extraction put later than the wire model did, so skew rose to 98.2 ps at
+  SS and 327 functional and shift endpoints miss hold at FF (worst
+  -56.4 ps). The grouping is out of the flow at the current commit; the next
+  run keeps the leaf-order chains and the free leaf split on R5's grouping.
+- Insertion at SS: 362.7 ps at best (R5) against 350 ps, after three
+  attempts (R4b's trunk branch, R5's wire model and delay buffers ahead of
+  the leaf drivers, R6's gate groups). The latest sinks sit behind long leaf
+  nets at the die's edges (one repeater and a leaf buffer take about 100 ps
+  at the west edge at global route), which the leaf balance cannot move to
+  an earlier tap within its reach.
+- Setup misses by 8.9 ps on 3 endpoints at SS (R6), and slew misses 320 ps
+  on 88 to 106 pins. On R5's routed database, the routed ECO's repairs took
+  setup from -26.1 to +10.1 ps and FF hold from -10.7 to +8.0 ps on their
+  estimates, but its reroute of 538 nets and 266 hold cells left 995
+  violations after the router's first iteration, and it was stopped in the
+  second. No ECO has reached a routed database of R5 or R6.
+- Clock pin slew at TT misses 60 ps on 13 register pins (68.5 ps, R6). The
+  free leaf split mended R5's worst pins (79.7 ps at the far end of the hold
+  counter and reset synchronizer leaf). Of R6's 13 pins, 7 hang on one leaf
+  of the ungated register tree and 6 on the centroid unit's holding-register
+  gate; none of them was over the limit in R5's tree.
+- `record`: `runs/signoff.csv` held R4's figures when the whole run judged
+  R5; it now holds R6's figures from `--record` (all but the bench's and
+  power's, which R6 did not run), and is renewed from the release run.
 - `make handoff` wrote every view from R5's database; its Liberty check
   misses the 5 ps tolerance on the result clock-to-output arc (5.25 ps at
   SS, 5.51 ps at FF). Release 1.0 waits for sign-off.
@@ -101,10 +108,10 @@ project's own checks a row without a colon. In short:
   over the formatter and the map banks shows it). A third, a bit of the
   block gate's hold counter, keeps the core clock running and changes
   power only, which the bench cannot see at the ports. The bars are met.
-- CI took 26 min 54 s on a clean clone of `fd1be36` with an empty HOME,
-  beside a detailed route, against the 20-minute aim. Synthesis (572 s) and
-  the early run's constraint items (570 s) bound it now that CI places
-  without the timing and routability passes (201 s instead of 1,589 s).
+- Not run on R6: DRC, LVS, IR, power, crossings, gatesim, bench, mutants,
+  coverage, rtl, the `sdc` item, the power runs and the floorplan check (R6
+  keeps R5's floorplan and placement). Their R5 verdicts stand in the table
+  with R5 named.
 
 ## Using the repository
 
@@ -128,10 +135,11 @@ routability passes, because its checks judge structure, constraints,
 floorplan targets and taps, not timing. The placement mode is an input of
 the placement stage, and `build/flow/`, which the sign-off configuration
 names, refuses the quick mode, so a quick placement never reaches sign-off.
-The flow side sets the length of CI. Synthesis (572 s), floorplan, power grid
-and scan (265 s), the quick placement (201 s) and the early run (570 s, its
-constraint items) follow one another, 26 min 54 s in all on a clean clone of
-`fd1be36`, while the tests take about 16 minutes.
+The flow side sets the length of CI. Synthesis, floorplan, power grid and
+scan, the quick placement (165 s) and the early run (its constraint items,
+458 s) follow one another; CI took 20 min 35 s on a clean clone of `c25ddf7`
+with an empty HOME, beside a detailed route, while the tests take about 16
+minutes.
 
 `make handoff` writes every view that chip integration receives (GDS, LEF
 abstract, netlists, SPEF, standalone SDC and Liberty models at SS and FF)
