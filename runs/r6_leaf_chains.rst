@@ -294,3 +294,11 @@ The next run starts from R5's stitched database again with the current
 flow: R5's clock-gate grouping, the leaf-order chains and the free leaf
 split. It judges the tree at the clock tree stage against R5's figures, and
 runs the routed ECO on the routed database before the whole sign-off.
+
+Its clock tree stage ran at the end of this session from R5's stitched
+database with flow ``4f33642`` (run R7, not yet routed): the tree came out
+as R5's (registers 224.5 to 371.1 ps at SS on the estimate, R5: 224.5 to
+371.7), the chains in leaf order as in R6 (952 of 1,625 hops between leaves
+below the hold margin before repair), 1,382 hold cells (R5: 10,277; R6:
+2,532), 133,817 cells (R5: 142,757), setup +6.6 ps, in 1,592 s. Global
+and detailed routing, the ECO and the sign-off run remain.

@@ -41,6 +41,7 @@ synthesis. Each run has a record in this folder.
    R5    eef449e     c38567a, 02d2a53   detail route  -26.1      -26.1       -10.7     0         0      17,032
    R5e   eef449e     fd1be36            routed ECO    stopped    --          --        --        --     17,032
    R6    eef449e     c25ddf7            detail route  -8.9       -14.4       -56.4     0         0      17,032
+   R7    eef449e     4f33642            clock tree    +6.6       0           --        --        --     17,032
    ====  ==========  =================  ============  =========  ==========  ========  ========  =====  =========
 
 The RTL column gives the commit whose ``rtl/`` the run synthesized; P3 took
@@ -61,4 +62,4 @@ and ``constraints/`` match the scripts that ran.
 - R3a and R3 (block clock gate, frozen RTL to GDS, sign-off): ``r3_block_gate.rst``
 - R4 and R4b (frozen RTL to GDS and whole sign-off, trunk branch): ``r4_route_eco.rst``
 - R5 (locked outline, closure fixes, routed ECO on R4): ``r5_outline_closure.rst``
-- R5e and R6 (routed ECO on R5, stopped; whole sign-off run on R5; scan chains in leaf order, gate groups, free leaf split): ``r6_leaf_chains.rst``
+- R5e, R6 and R7's clock tree (routed ECO on R5, stopped; whole sign-off run on R5; scan chains in leaf order, gate groups, free leaf split): ``r6_leaf_chains.rst``

@@ -79,6 +79,8 @@ project's own checks a row without a colon. In short:
   SS and 327 functional and shift endpoints miss hold at FF (worst
   -56.4 ps). The grouping is out of the flow at the current commit; the next
   run keeps the leaf-order chains and the free leaf split on R5's grouping.
+  Its clock tree stage (run R7, flow `4f33642`) ran and gave R5's tree with
+  1,382 hold cells (R5: 10,277); its routing, ECO and sign-off remain.
 - Insertion at SS: 362.7 ps at best (R5) against 350 ps, after three
   attempts (R4b's trunk branch, R5's wire model and delay buffers ahead of
   the leaf drivers, R6's gate groups). The latest sinks sit behind long leaf
@@ -137,9 +139,9 @@ the placement stage, and `build/flow/`, which the sign-off configuration
 names, refuses the quick mode, so a quick placement never reaches sign-off.
 The flow side sets the length of CI. Synthesis, floorplan, power grid and
 scan, the quick placement (165 s) and the early run (its constraint items,
-458 s) follow one another; CI took 20 min 35 s on a clean clone of `c25ddf7`
-with an empty HOME, beside a detailed route, while the tests take about 16
-minutes.
+458 s) follow one another; CI took 19 min 6 s on a clean clone of `b2e0815`
+with an empty HOME, beside a clock tree stage (20 min 35 s on `c25ddf7`,
+beside a detailed route), while the tests take about 16 minutes.
 
 `make handoff` writes every view that chip integration receives (GDS, LEF
 abstract, netlists, SPEF, standalone SDC and Liberty models at SS and FF)
