@@ -50,12 +50,6 @@ set figures_before [corner_figures]
 # Repair
 # ------------------------------------------------------------------------------
 
-#                          ps
-set eco_repair_setup_margin  3
-set eco_repair_hold_margin   8
-set eco_hold_buffer_share    0.2
-set eco_route_attempts       3
-
 set block          [ord::get_db_block]
 set cells_added    0
 set cells_resized  0
@@ -101,8 +95,8 @@ if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses > 0} {
   repair_design
   set_case_analysis 0 [get_ports test_mode]
 
-  set setup_margin_sta [sta::time_ui_sta $eco_repair_setup_margin]
-  set hold_margin_sta  [sta::time_ui_sta $eco_repair_hold_margin]
+  set setup_margin_sta [sta::time_ui_sta $eco_setup_margin]
+  set hold_margin_sta  [sta::time_ui_sta $eco_hold_margin]
   rsz::repair_setup $setup_margin_sta 1.0 10000 -1 1 0 1 "" "" \
     0 1 0 0 1 0 0 0
 

@@ -235,7 +235,7 @@ report_corner_timing 6_2_global_route_unrepaired
 # Incremental routing around repair stopped with GRT-0228 (an edge usage of
 # 65535), so the repaired design is routed again in full
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin $route_slew_margin
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -verbose
 

@@ -146,6 +146,13 @@ set tree_ndr_spacing    {M5 0.048 M6 0.064 M7 0.064}
 set setup_margin        5
 set hold_margin         10
 
+# Global-route repair reads estimates. R6's extraction put 88 to 106 pins
+# over the 320 ps slew limit (worst 380 ps at FF on the palette unit's pointer
+# fanout) where repair_design had seen two on the estimate, so global-route
+# repair aims that much under the limit.
+#                       percent
+set route_slew_margin   20
+
 # Hold repair may use the kit's delay cells, which the xp rule above bars.
 # About 12,000 of 14,300 hold buffers guarded scan shift paths (run C2).
 set hold_delay_cells    {HB*xp67_ASAP7_75t_*}
@@ -246,5 +253,11 @@ foreach tag $vt_tags {
 # Routed ECO
 # ------------------------------------------------------------------------------
 
-set eco_setup_margin      0
-set eco_hold_margin       5
+# Repairs from the extracted parasitics aim this far past zero, since nets
+# that they touch are timed on placement estimates until the stage's own
+# extraction. Hold repair may spend a fifth of the setup slack it finds.
+#                             ps
+set eco_setup_margin          3
+set eco_hold_margin           8
+set eco_hold_buffer_share     0.2
+set eco_route_attempts        3
