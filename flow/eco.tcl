@@ -46,6 +46,138 @@ proc signal_net {net} {
 
 set figures_before [corner_figures]
 
+# A cell keeps its wires when it stays in place with the same footprint:
+# the same master, or another Vt flavor of it
+proc footprint {master_name} {
+  global vt_flavor_suffix
+  regsub $vt_flavor_suffix $master_name {} base
+  return $base
+}
+
+proc cell_kept {inst masters_before places_before} {
+  set name [$inst getName]
+  return [expr {[dict exists $masters_before $name]
+                && [footprint [dict get $masters_before $name]] eq [footprint [[$inst getMaster] getName]]
+                && [dict get $places_before $name] eq [$inst getLocation]}]
+}
+
+# Boxes of the cells that the repair added, resized or moved, in database
+# units; fill, which goes in again after the repair, has no signal pin
+proc changed_cell_boxes {block masters_before places_before} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set signal 0
+    foreach iterm [$inst getITerms] {
+      if {[signal_net [$iterm getNet]]} {
+        set signal 1
+        break
+      }
+    }
+    if {!$signal} {
+      continue
+    }
+    if {[cell_kept $inst $masters_before $places_before]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# Boxes by the tiles of a coarse grid, so that a shape meets only its tiles'
+proc box_tiles {boxes tile halo} {
+  set tiles [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set grown [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+    for {set i [expr {($x0 - $halo) / $tile}]} {$i <= ($x1 + $halo) / $tile} {incr i} {
+      for {set j [expr {($y0 - $halo) / $tile}]} {$j <= ($y1 + $halo) / $tile} {incr j} {
+        dict lappend tiles $i,$j $grown
+      }
+    }
+  }
+  return $tiles
+}
+
+proc box_meets {tiles tile x0 y0 x1 y1} {
+  for {set i [expr {$x0 / $tile}]} {$i <= $x1 / $tile} {incr i} {
+    for {set j [expr {$y0 / $tile}]} {$j <= $y1 / $tile} {incr j} {
+      if {![dict exists $tiles $i,$j]} {
+        continue
+      }
+      foreach box [dict get $tiles $i,$j] {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Nets of the placed cells in a changed cell's row within halo_um of it
+proc abutting_cell_nets {block boxes halo_um} {
+  set halo  [expr {round($halo_um * [$block getDbUnitsPerMicron])}]
+  set tile  [expr {20 * [$block getDbUnitsPerMicron]}]
+  set tiles [box_tiles $boxes $tile $halo]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    # Rows abut, so a cell in the next row meets the halo only at its edge
+    if {![box_meets $tiles $tile [$box xMin] [expr {[$box yMin] + 1}] [$box xMax] [expr {[$box yMax] - 1}]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Nets with a wire or via shape on the given layers over a changed cell
+proc nets_over_boxes {block boxes layers halo_um} {
+  set halo  [expr {round($halo_um * [$block getDbUnitsPerMicron])}]
+  set tile  [expr {20 * [$block getDbUnitsPerMicron]}]
+  set tiles [box_tiles $boxes $tile $halo]
+  set paths  [odb::dbWirePathItr]
+  set path   [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  set nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $paths begin $wire
+    set over 0
+    while {!$over && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $pshape]} {
+        if {[[$pshape cget -layer] getName] ni $layers} {
+          continue
+        }
+        set rect [[$pshape cget -shape] getBox]
+        if {[box_meets $tiles $tile [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]} {
+          set over 1
+          break
+        }
+      }
+    }
+    if {$over} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -53,6 +185,7 @@ set figures_before [corner_figures]
 set block          [ord::get_db_block]
 set cells_added    0
 set cells_resized  0
+set cells_swapped  0
 set nets_rerouted  0
 set drc_count      "not routed"
 
@@ -111,9 +244,16 @@ if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses > 0} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters_before $name]} {
-      if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      set before [dict get $masters_before $name]
+      set after  [[$inst getMaster] getName]
+      if {[footprint $before] ne [footprint $after]} {
         incr cells_resized
-      } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        continue
+      }
+      if {$before ne $after} {
+        incr cells_swapped
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
@@ -141,10 +281,7 @@ if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses > 0} {
     }
   }
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters_before $name]
-        && [dict get $masters_before $name] eq [[$inst getMaster] getName]
-        && [dict get $places_before $name] eq [$inst getLocation]} {
+    if {[cell_kept $inst $masters_before $places_before]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -154,6 +291,24 @@ if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses > 0} {
       }
     }
   }
+  set nets_changed [dict size $redraw]
+
+  # The router keeps every net that still has wires through its first three
+  # passes, and each pass visits the whole die (35 minutes on R5), so a
+  # conflict that a kept net causes waits for the fourth. On R5 the new cells'
+  # pins met kept M2 wires (995 violations after the first pass), and a
+  # register beside a new cell lost its pin's access point (DRT-1231). The
+  # nets of cells in the same row within eco_neighbor_halo of a changed cell,
+  # and nets with M1 or M2 shapes over a changed cell, lose their wires too.
+  set changed_boxes [changed_cell_boxes $block $masters_before $places_before]
+  set neighbor_nets [dict create]
+  foreach net [concat [abutting_cell_nets $block $changed_boxes $eco_neighbor_halo] \
+                      [nets_over_boxes $block $changed_boxes $eco_wire_layers $eco_wire_halo]] {
+    if {[signal_net $net] && ![dict exists $redraw [$net getName]]} {
+      dict set redraw [$net getName] $net
+      dict set neighbor_nets [$net getName] 1
+    }
+  }
   dict for {name net} $redraw {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -161,7 +316,8 @@ if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses > 0} {
     }
   }
   set nets_rerouted [dict size $redraw]
-  puts "6_4_eco: $cells_added cells added, $cells_resized resized, $nets_rerouted nets rerouted"
+  puts "6_4_eco: $cells_added cells added, $cells_resized resized, $cells_swapped Vt swaps, $nets_changed nets changed,\
+    [dict size $neighbor_nets] neighboring nets, $nets_rerouted nets rerouted"
   puts "6_4_eco: cells added by master: $added_masters"
   global_route -end_incremental -allow_congestion
 
@@ -236,6 +392,7 @@ foreach channel [list stdout $summary] {
   }
   puts $channel [format "%-24s %21s" "cells added" $cells_added]
   puts $channel [format "%-24s %21s" "cells resized" $cells_resized]
+  puts $channel [format "%-24s %21s" "Vt swaps" $cells_swapped]
   puts $channel [format "%-24s %21s" "nets rerouted" $nets_rerouted]
   puts $channel [format "%-24s %21s" "DRC violations" $drc_count]
   puts $channel [format "%-24s %21s" "runtime (s)" [expr {[clock seconds] - $start_time}]]

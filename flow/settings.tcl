@@ -261,3 +261,10 @@ set eco_setup_margin          3
 set eco_hold_margin           8
 set eco_hold_buffer_share     0.2
 set eco_route_attempts        3
+# The kit's Vt flavors of a cell differ only in their implant layers, so a Vt
+# swap keeps the cell's wires
+set vt_flavor_suffix          {_ASAP7_75t_(SL|L|R)$}
+# Wires that make way for the changed cells (um, layers)
+set eco_neighbor_halo         0.3
+set eco_wire_halo             0.05
+set eco_wire_layers           {M1 M2}
