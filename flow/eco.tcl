@@ -61,6 +61,59 @@ proc cell_kept {inst masters_before places_before} {
                 && [dict get $places_before $name] eq [$inst getLocation]}]
 }
 
+# The next slower Vt flavor of a library cell, or nothing
+proc slower_flavor {master_name} {
+  global vt_slower
+  foreach {faster slower} $vt_slower {
+    if {[regsub "${faster}\$" $master_name $slower name]} {
+      if {[llength [get_lib_cells -quiet */$name]]} {
+        return [lindex [get_lib_cells */$name] 0]
+      }
+      return {}
+    }
+  }
+  return {}
+}
+
+# Hold by Vt swaps: on each path below the margin, the cell nearest the
+# endpoint that has a slower flavor and setup slack to spare (ps) takes it
+proc hold_vt_swaps {margin reserve limit} {
+  set count 0
+  while {$count < $limit} {
+    set paths [find_timing_paths -path_delay min -slack_max $margin \
+      -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
+    set progress 0
+    foreach path $paths {
+      if {[get_property $path slack] >= $margin} {
+        continue
+      }
+      foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack < $reserve} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set slower [slower_flavor [get_property $cell ref_name]]
+        if {$slower eq ""} {
+          continue
+        }
+        replace_cell $cell $slower
+        incr count
+        set progress 1
+        break
+      }
+    }
+    if {!$progress} {
+      break
+    }
+  }
+  return $count
+}
+
 # Boxes of the cells that the repair added, resized or moved, in database
 # units; fill, which goes in again after the repair, has no signal pin
 proc changed_cell_boxes {block masters_before places_before} {
@@ -194,6 +247,42 @@ set setup_worst [sta::worst_slack -max]
 set hold_worst  [sta::worst_slack -min]
 set slew_misses [sta::max_slew_violation_count]
 puts [format "6_4_eco: setup %.1f ps, hold %.1f ps, %d slew misses before" $setup_worst $hold_worst $slew_misses]
+
+# Vt swaps come first: the kit's flavors of a cell share one layout, so a
+# swap keeps every place and wire, and the nets keep their extracted
+# parasitics. Setup takes faster flavors on its failing paths; hold takes a
+# slower flavor of one cell on each failing path, the cell nearest the
+# endpoint whose setup slack keeps eco_swap_setup_reserve. Only what the
+# swaps leave goes to the repairs below, which add cells and reroute nets
+# (5,174 router violations after the first whole-die pass on R7, where 88
+# new cells took 1,724 nets away; the stage was stopped).
+set setup_margin_sta [sta::time_ui_sta $eco_setup_margin]
+set hold_margin_sta  [sta::time_ui_sta $eco_hold_margin]
+set swaps_setup 0
+set swaps_hold  0
+if {$setup_worst < 0 || $hold_worst < 0} {
+  set masters_start [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_start [$inst getName] [[$inst getMaster] getName]
+  }
+  if {$setup_worst < $eco_setup_margin} {
+    rsz::repair_setup $setup_margin_sta 1.0 10000 -1 1 0 1 "vt_swap" "" \
+      1 1 1 1 1 1 0 0
+  }
+  set swaps_hold [hold_vt_swaps $eco_hold_margin $eco_swap_setup_reserve $eco_swap_limit]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_start $name] && [dict get $masters_start $name] ne [[$inst getMaster] getName]} {
+      incr cells_swapped
+    }
+  }
+  set swaps_setup [expr {$cells_swapped - $swaps_hold}]
+  set setup_worst [sta::worst_slack -max]
+  set hold_worst  [sta::worst_slack -min]
+  puts [format "6_4_eco: %d Vt swaps (%d for hold), setup %.1f ps, hold %.1f ps after them" \
+    $cells_swapped $swaps_hold $setup_worst $hold_worst]
+}
+
 if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses > 0} {
   remove_fillers
 
@@ -228,8 +317,6 @@ if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses > 0} {
   repair_design
   set_case_analysis 0 [get_ports test_mode]
 
-  set setup_margin_sta [sta::time_ui_sta $eco_setup_margin]
-  set hold_margin_sta  [sta::time_ui_sta $eco_hold_margin]
   rsz::repair_setup $setup_margin_sta 1.0 10000 -1 1 0 1 "" "" \
     0 1 0 0 1 0 0 0
 

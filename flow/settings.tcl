@@ -264,6 +264,11 @@ set eco_route_attempts        3
 # The kit's Vt flavors of a cell differ only in their implant layers, so a Vt
 # swap keeps the cell's wires
 set vt_flavor_suffix          {_ASAP7_75t_(SL|L|R)$}
+# Each flavor and the next slower one, and the setup slack (ps) that a cell
+# keeps when hold takes a slower flavor of it
+set vt_slower                 {_ASAP7_75t_SL _ASAP7_75t_R _ASAP7_75t_R _ASAP7_75t_L}
+set eco_swap_setup_reserve    25
+set eco_swap_limit            2000
 # Wires that make way for the changed cells (um, layers)
 set eco_neighbor_halo         0.3
 set eco_wire_halo             0.05
