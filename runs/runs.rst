@@ -14,7 +14,7 @@ Every run of the flow that decided something is listed below, failed ones too.
 Timing is setup at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty. Up to
 P5 it comes from estimated placement parasitics and ideal clocks, so it is an
 estimate; C1, C2 and R3a have a built tree and placement or global-route
-parasitics, and R1, R2, R3, R4, R5 and R6 extracted parasitics (R4b:
+parasitics, and R1 to R8 extracted parasitics (R4b:
 global-route parasitics). Hold is before the clock tree and before hold repair up to P5,
 and at FF after repair from C1 on (R3a: at the clock-tree stage, on scan shift
 paths). Overflow is that of the global route. Area is standard-cell area after
@@ -41,7 +41,8 @@ synthesis. Each run has a record in this folder.
    R5    eef449e     c38567a, 02d2a53   detail route  -26.1      -26.1       -10.7     0         0      17,032
    R5e   eef449e     fd1be36            routed ECO    stopped    --          --        --        --     17,032
    R6    eef449e     c25ddf7            detail route  -8.9       -14.4       -56.4     0         0      17,032
-   R7    eef449e     4f33642            clock tree    +6.6       0           --        --        --     17,032
+   R7    eef449e     4f33642, 8c099b6   detail route  -21.3      -305.5      -3.6      0         0      17,032
+   R8    eef449e     1f19e1a            routed ECO    +3.2       0           not run   0         0      17,032
    ====  ==========  =================  ============  =========  ==========  ========  ========  =====  =========
 
 The RTL column gives the commit whose ``rtl/`` the run synthesized; P3 took
@@ -63,3 +64,4 @@ and ``constraints/`` match the scripts that ran.
 - R4 and R4b (frozen RTL to GDS and whole sign-off, trunk branch): ``r4_route_eco.rst``
 - R5 (locked outline, closure fixes, routed ECO on R4): ``r5_outline_closure.rst``
 - R5e, R6 and R7's clock tree (routed ECO on R5, stopped; whole sign-off run on R5; scan chains in leaf order, gate groups, free leaf split): ``r6_leaf_chains.rst``
+- R7 and R8 (global-route slew margin, rerouting ECO stopped, swap-first ECO): ``r8_swap_eco.rst``

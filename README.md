@@ -24,6 +24,16 @@ out of the flow at the current commit. The routed ECO stage has not yet
 reached a routed database of R5 or R6: on R5 it was stopped in its second
 routing iteration to free memory for R6's route. The layout picture is R5's.
 
+Runs R7 and R8 (flow `8c099b6` and `1f19e1a`, records in
+[runs/r8_swap_eco.rst](runs/r8_swap_eco.rst)) routed clean with a 20% slew
+margin at global routing, which left no slew miss in the flow's view, at
+-21.3 ps setup at SS and -3.64 ps hold at FF after extraction. R8 repeated
+R7's route exactly on a new machine. Its routed ECO swapped 30 cells to
+faster flavors and reached +3.2 ps setup without adding a cell or moving a
+wire, but OpenROAD then crashed (signal 11) at the start of the hold swaps,
+so R8 has no ECO database, GDS or sign-off run yet. The table below still
+gives R6's and R5's sign-off figures.
+
 ## Targets
 
 The table below gives each target against its measured figure. Flow and
@@ -80,7 +90,9 @@ project's own checks a row without a colon. In short:
   -56.4 ps). The grouping is out of the flow at the current commit; the next
   run keeps the leaf-order chains and the free leaf split on R5's grouping.
   Its clock tree stage (run R7, flow `4f33642`) ran and gave R5's tree with
-  1,382 hold cells (R5: 10,277); its routing, ECO and sign-off remain.
+  1,382 hold cells (R5: 10,277). Routed in R7 and again in R8, it gives
+  -3.64 ps hold at FF and +13.4 ps at SS after extraction; the ECO's hold
+  swaps crashed on R8 and no sign-off item has run on it.
 - Insertion at SS: 362.7 ps at best (R5) against 350 ps, after three
   attempts (R4b's trunk branch, R5's wire model and delay buffers ahead of
   the leaf drivers, R6's gate groups). The latest sinks sit behind long leaf
@@ -92,7 +104,11 @@ project's own checks a row without a colon. In short:
   setup from -26.1 to +10.1 ps and FF hold from -10.7 to +8.0 ps on their
   estimates, but its reroute of 538 nets and 266 hold cells left 995
   violations after the router's first iteration, and it was stopped in the
-  second. No ECO has reached a routed database of R5 or R6.
+  second. R7's reroute of 1,724 nets left 5,174 violations after the first
+  pass. R8's swap-first ECO reached +3.2 ps setup with 30 Vt swaps and no
+  new wire, then crashed before its hold swaps; the root cause of the
+  setup paths is the palette sort queue's pointer fanout (R7, R8), which
+  the rerouting repairs and the swaps only patch.
 - Clock pin slew at TT misses 60 ps on 13 register pins (68.5 ps, R6). The
   free leaf split mended R5's worst pins (79.7 ps at the far end of the hold
   counter and reset synchronizer leaf). Of R6's 13 pins, 7 hang on one leaf
