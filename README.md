@@ -155,9 +155,10 @@ the placement stage, and `build/flow/`, which the sign-off configuration
 names, refuses the quick mode, so a quick placement never reaches sign-off.
 The flow side sets the length of CI. Synthesis, floorplan, power grid and
 scan, the quick placement (165 s) and the early run (its constraint items,
-458 s) follow one another; CI took 19 min 6 s on a clean clone of `b2e0815`
-with an empty HOME, beside a clock tree stage (20 min 35 s on `c25ddf7`,
-beside a detailed route), while the tests take about 16 minutes.
+458 s) follow one another; CI took 11 min 40 s on a clean clone of
+`0017a0d` with an empty HOME and an otherwise idle machine (19 min 6 s on
+`b2e0815` beside a clock tree stage), while the tests take about 10 to 16
+minutes.
 
 `make handoff` writes every view that chip integration receives (GDS, LEF
 abstract, netlists, SPEF, standalone SDC and Liberty models at SS and FF)
