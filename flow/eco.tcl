@@ -32,6 +32,21 @@ proc corner_figures {} {
   return $figures
 }
 
+# The worst slack of any timed path (ps), from the paths themselves
+proc path_worst_slack {side} {
+  set worst {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no $side path to take a worst slack from"
+  }
+  return $worst
+}
+
 proc net_pins {net} {
   set ids {}
   foreach iterm [$net getITerms] {
@@ -61,13 +76,13 @@ proc cell_kept {inst masters_before places_before} {
                 && [dict get $places_before $name] eq [$inst getLocation]}]
 }
 
-# The next slower Vt flavor of a library cell, or nothing
+# The name of the next slower Vt flavor of a library cell, or nothing
 proc slower_flavor {master_name} {
   global vt_slower
   foreach {faster slower} $vt_slower {
     if {[regsub "${faster}\$" $master_name $slower name]} {
       if {[llength [get_lib_cells -quiet */$name]]} {
-        return [lindex [get_lib_cells */$name] 0]
+        return $name
       }
       return {}
     }
@@ -75,39 +90,98 @@ proc slower_flavor {master_name} {
   return {}
 }
 
+# The worst setup slack (ps) through any data pin of a cell, or nothing when
+# no pin is on a timed path. A register's own inputs count, since its slower
+# flavor has a longer setup time as well as a later output.
+proc cell_setup_slack {cell} {
+  return [cell_pin_slack $cell max]
+}
+
+# The worst hold slack (ps) at a register's own data inputs, or nothing for
+# a cell that is no register. The kit's slower flop flavors need up to about
+# 10 ps more hold time at FF (SDFHx1, D, RVT against LVT), so a register
+# takes a slower flavor only with that much hold slack of its own to spare.
+proc register_hold_slack {cell} {
+  if {![llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]]} {
+    return {}
+  }
+  return [cell_pin_slack $cell min]
+}
+
+proc cell_pin_slack {cell side} {
+  set worst {}
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} {
+      continue
+    }
+    set slack [get_property $pin slack_$side]
+    if {$slack eq "" || $slack eq "INFINITY"} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Hold by Vt swaps: on each path below the margin, the cell nearest the
-# endpoint that has a slower flavor and setup slack to spare (ps) takes it
-proc hold_vt_swaps {margin reserve limit} {
+# endpoint that has a slower flavor and setup slack to spare (ps) on every
+# data pin takes it. The launching register is the last candidate of a path,
+# so a scan hop from one flop's output straight into the next one's scan
+# input is mended at its launching flop. Each batch of paths is read out to
+# cell names before any other timing query, since a query that updates the
+# timing frees the path ends that find_timing_paths returned (OpenROAD ended
+# with signal 11 in the next path's points on R8, and in a probe on R9's
+# global route).
+proc hold_vt_swaps {margin reserve hold_reserve limit} {
   set count 0
   while {$count < $limit} {
-    set paths [find_timing_paths -path_delay min -slack_max $margin \
-      -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
-    set progress 0
-    foreach path $paths {
+    set candidates {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin \
+                    -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
       if {[get_property $path slack] >= $margin} {
         continue
       }
+      set cells {}
       foreach point [lreverse [get_property $path points]] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
-          continue
+        if {[get_property $pin direction] eq "output"} {
+          lappend cells [get_full_name [get_cells -of_objects $pin]]
         }
-        set slack [get_property $pin slack_max]
-        if {$slack eq "" || $slack < $reserve} {
-          continue
+      }
+      lappend candidates $cells
+    }
+    set swapped [dict create]
+    foreach cells $candidates {
+      if {$count >= $limit} {
+        break
+      }
+      foreach name $cells {
+        # A cell swapped in this batch waits for the next timing update
+        if {[dict exists $swapped $name]} {
+          break
         }
-        set cell [get_cells -of_objects $pin]
+        set cell [get_cells $name]
         set slower [slower_flavor [get_property $cell ref_name]]
         if {$slower eq ""} {
           continue
         }
+        set slack [cell_setup_slack $cell]
+        if {$slack ne "" && $slack < $reserve} {
+          continue
+        }
+        set own_hold [register_hold_slack $cell]
+        if {$own_hold ne "" && $own_hold < $margin + $hold_reserve} {
+          continue
+        }
         replace_cell $cell $slower
+        dict set swapped $name 1
         incr count
-        set progress 1
         break
       }
     }
-    if {!$progress} {
+    if {[dict size $swapped] == 0} {
       break
     }
   }
@@ -269,7 +343,8 @@ if {$setup_worst < 0 || $hold_worst < 0} {
     rsz::repair_setup $setup_margin_sta 1.0 10000 -1 1 0 1 "vt_swap" "" \
       1 1 1 1 1 1 0 0
   }
-  set swaps_hold [hold_vt_swaps $eco_hold_margin $eco_swap_setup_reserve $eco_swap_limit]
+  set swaps_hold [hold_vt_swaps $eco_hold_margin $eco_swap_setup_reserve \
+    $eco_swap_hold_reserve $eco_swap_limit]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters_start $name] && [dict get $masters_start $name] ne [[$inst getMaster] getName]} {
@@ -277,8 +352,14 @@ if {$setup_worst < 0 || $hold_worst < 0} {
     }
   }
   set swaps_setup [expr {$cells_swapped - $swaps_hold}]
-  set setup_worst [sta::worst_slack -max]
-  set hold_worst  [sta::worst_slack -min]
+  # The incremental worst slack went stale after replace_cell in a probe on
+  # R9's global route (-1,092.6 ps where report_checks and the paths gave
+  # -65.7 ps), so timing is updated whole and the figure is read from paths
+  sta::delays_invalid
+  set setup_worst [path_worst_slack max]
+  set hold_worst  [path_worst_slack min]
+  puts [format "6_4_eco: worst slack from the STA's own figure: setup %.1f ps, hold %.1f ps" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
   puts [format "6_4_eco: %d Vt swaps (%d for hold), setup %.1f ps, hold %.1f ps after them" \
     $cells_swapped $swaps_hold $setup_worst $hold_worst]
 }

@@ -264,10 +264,14 @@ set eco_route_attempts        3
 # The kit's Vt flavors of a cell differ only in their implant layers, so a Vt
 # swap keeps the cell's wires
 set vt_flavor_suffix          {_ASAP7_75t_(SL|L|R)$}
-# Each flavor and the next slower one, and the setup slack (ps) that a cell
-# keeps when hold takes a slower flavor of it
-set vt_slower                 {_ASAP7_75t_SL _ASAP7_75t_R _ASAP7_75t_R _ASAP7_75t_L}
+# Each flavor and the next slower one (the kit's SS INVx11 rises in 6.7 ps as
+# SLVT, 8.0 ps as LVT and 9.9 ps as RVT at its smallest load and slew), and
+# the setup slack (ps) that a cell keeps when hold takes a slower flavor of
+# it, and the hold slack past the margin (ps) that a register needs at its own
+# inputs to take one
+set vt_slower                 {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 set eco_swap_setup_reserve    25
+set eco_swap_hold_reserve     10
 set eco_swap_limit            2000
 # Wires that make way for the changed cells (um, layers)
 set eco_neighbor_halo         0.3
