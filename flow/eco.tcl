@@ -99,19 +99,27 @@ proc cell_setup_slack {cell} {
 
 # The worst hold slack (ps) at a register's own data inputs, or nothing for
 # a cell that is no register. The kit's slower flop flavors need up to about
-# 10 ps more hold time at FF (SDFHx1, D, RVT against LVT), so a register
-# takes a slower flavor only with that much hold slack of its own to spare.
+# 10 ps more hold time at FF (SDFHx1, D, RVT against LVT, at the largest
+# slews), so a register takes a slower flavor only with that much hold slack
+# at its own inputs. A path into them that then falls under the margin is
+# mended in the next batch like any other.
 proc register_hold_slack {cell} {
   if {![llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]]} {
     return {}
   }
-  return [cell_pin_slack $cell min]
+  return [cell_pin_slack $cell min input]
 }
 
-proc cell_pin_slack {cell side} {
+# The worst slack (ps) on one side over a cell's data pins, or its inputs
+# alone: a register's output carries the hold paths that it launches, which
+# are the ones being mended
+proc cell_pin_slack {cell side {direction any}} {
   set worst {}
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin is_register_clock]} {
+      continue
+    }
+    if {$direction ne "any" && [get_property $pin direction] ne $direction} {
       continue
     }
     set slack [get_property $pin slack_$side]
@@ -172,7 +180,7 @@ proc hold_vt_swaps {margin reserve hold_reserve limit} {
           continue
         }
         set own_hold [register_hold_slack $cell]
-        if {$own_hold ne "" && $own_hold < $margin + $hold_reserve} {
+        if {$own_hold ne "" && $own_hold < $hold_reserve} {
           continue
         }
         replace_cell $cell $slower

@@ -267,8 +267,8 @@ set vt_flavor_suffix          {_ASAP7_75t_(SL|L|R)$}
 # Each flavor and the next slower one (the kit's SS INVx11 rises in 6.7 ps as
 # SLVT, 8.0 ps as LVT and 9.9 ps as RVT at its smallest load and slew), and
 # the setup slack (ps) that a cell keeps when hold takes a slower flavor of
-# it, and the hold slack past the margin (ps) that a register needs at its own
-# inputs to take one
+# it, and the hold slack (ps) that a register needs at its own inputs to
+# take one
 set vt_slower                 {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 set eco_swap_setup_reserve    25
 set eco_swap_hold_reserve     10
