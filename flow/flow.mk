@@ -155,6 +155,18 @@ $(FLOW_DIR)/reports/5_3_detail_place.maps.rpt: $(call flow_digest,5_3_maps,$(FLO
                                                $(FLOW_DIR)/5_3_detail_place.odb
 	$(call flow_run,5_3_maps,env MAP_STAGE=5_3_detail_place QT_QPA_PLATFORM=offscreen $(call flow_openroad,maps))
 
+# The layout picture of the final database and its downscaled palette copy,
+# of which runs/images/routed.png is a copy
+.PHONY: picture
+
+picture: $(FLOW_DIR)/reports/6_final.layout.small.png
+
+$(FLOW_DIR)/reports/6_final.layout.small.png: $(call flow_digest,6_final_picture,$(FLOW_DIR)/reports/6_final.layout.small.png, \
+                                                flow/picture.tcl flow/picture_small.py $(FLOW_COMMON)) \
+                                              $(FLOW_DIR)/6_final.odb
+	$(call flow_run,6_final_picture,env QT_QPA_PLATFORM=offscreen $(call flow_openroad,picture))
+	$(PYTHON) flow/picture_small.py $(FLOW_DIR)/reports/6_final.layout.png $@
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
