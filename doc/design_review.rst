@@ -104,7 +104,8 @@ The state of each cover, as measured, is given below.
           hold repair and global routing with the scan chains in leaf
           order (run R6, 2,595 hold cells), against 136,548 in R5
           (10,511 hold cells; runs R3 and R4: 126,916 and 139,082
-          after routing); the planned size is corrected
+          after routing); 127,432 in R9's final database; the planned
+          size is corrected
           (specification, section 4.7)
    R12    density and congestion maps of P1 and P4 (run records)          covered
    S1     every run keeps eight credits with ``cmd_ready`` high; no       covered

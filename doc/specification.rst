@@ -283,7 +283,9 @@ R5); after the clock tree (with its gate clones), hold repair and routing the
 layout held 136,548 cells, fill, decap and taps aside, of which 10,511 were
 hold cells. With the scan chains stitched again in leaf order after the tree
 (run R6), it holds 127,168 cells after global routing, of which 2,595 are
-hold cells. The largest units are listed below, from
+hold cells. Run R9, with R7's clock tree and a routed ECO of Vt swaps alone,
+holds 127,432 cells in its final database, fill, decap and taps aside. The
+largest units are listed below, from
 the synthesis report of the run recorded as P4.
 
 .. table::
