@@ -134,8 +134,8 @@ the placement stage, and `build/flow/`, which the sign-off configuration
 names, refuses the quick mode, so a quick placement never reaches sign-off.
 The flow side sets the length of CI. Synthesis, floorplan, power grid and
 scan, the quick placement (165 s) and the early run (its constraint items,
-458 s) follow one another; CI took 11 min 40 s on a clean clone of
-`0017a0d` with an empty HOME and an otherwise idle machine (19 min 6 s on
+458 s) follow one another; CI took 12 min 13 s on a clean clone of
+`a5ae47d` with an empty HOME and an otherwise idle machine (19 min 6 s on
 `b2e0815` beside a clock tree stage), while the tests take about 10 to 16
 minutes.
 
