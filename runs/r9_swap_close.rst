@@ -206,8 +206,9 @@ to show the ``SIGNOFF OPEN`` verdict.
 =============
 
 - Clock pin slew at TT on 6 pins behind the centroid unit's ICGx1 holding
-  gate (72.3 ps against 60 ps). The clock tree stage should size a gate for
-  its load; that needs a new clock tree, route and ECO.
+  gate (72.3 ps against 60 ps). The clock tree stage sizes a gate by its
+  register count alone (six or fewer on ICGx1), not by the span of its
+  wire; sizing by both needs a new clock tree, route and ECO.
 - Insertion at SS, 362.8 ps against 350 ps.
 - The Liberty result clock-to-output arc, 5.07 ps and 5.29 ps against the
   5 ps tolerance, from the 17.0 ps port wire behind ``output334``.

@@ -79,9 +79,10 @@ project's own checks a row without a colon. In short:
 
 - Clock pin slew at TT: 6 register clock pins at up to 72.3 ps against
   60 ps (R9). The worst hangs on the centroid unit's holding-register gate,
-  an ICGx1 with six clock pins on its output, which the clock tree stage
-  does not size for its load. A larger gate needs a new clock tree run or a
-  rerouting ECO; neither has run.
+  an ICGx1 with six clock pins on its output: the clock tree stage sizes a
+  gate by its register count alone (six or fewer on ICGx1), not by the span
+  of its wire. A larger gate needs a new clock tree run or a rerouting ECO;
+  neither has run.
 - Insertion at SS: 362.8 ps (R9; best 362.7 ps in R5) against 350 ps, after
   three attempts (R4b's trunk branch, R5's wire model and delay buffers
   ahead of the leaf drivers, R6's gate groups). The latest sinks sit behind
