@@ -125,17 +125,37 @@ foreach gate $trunk_gates {
   puts "trunk gate [$gate getName] drives [expr {[llength [$net getITerms]] - 1}] loads"
 }
 
-# Each gate drives its group directly, so its size follows the group
+# Each gate drives its group directly, so its size follows the group's
+# load: the register count and the span of the registers' wire
+set gate_size_count [dict create]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $trunk_gates $inst] < 0} {
-    set count [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs [expr {double($x) / $dbu}]
+        lappend ys [expr {double($y) / $dbu}]
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set load [expr {[llength $xs] + $span / $gate_span_per_sink}]
     foreach {limit size} $gate_sizes {
-      if {$count <= $limit} {
+      if {$load <= $limit} {
         break
       }
     }
     $inst swapMaster [$db findMaster $size]
+    dict incr gate_size_count $size
   }
+}
+dict for {size count} $gate_size_count {
+  puts "clock gate size $size: $count gates"
 }
 
 detailed_placement

@@ -38,6 +38,43 @@ if {[info exists ::env(PLACE_MODE)] && $::env(PLACE_MODE) eq "quick"} {
   global_placement -timing_driven -routability_driven -density $place_density
 }
 
+# Each output port's buffer moves to its pin, which detailed placement then
+# legalizes. Placement left them where their drivers pull, a median 15.2 um
+# and up to 62.6 um from the result pins (run R9), and the wire from buffer
+# to port lay outside what a timing model's output table carries: the
+# Liberty model's res_tdata[0] clock-to-output came out 5.07 ps short of the
+# block's own, 17.0 ps of that path being wire behind output334.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set moved 0
+set moved_um 0.0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set inst ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set inst [$iterm getInst]
+    }
+  }
+  if {$inst eq ""} {
+    continue
+  }
+  set pin  [$bterm getBBox]
+  set cell [$inst getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax] - [$cell getDX]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax] - [$cell getDY]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$cell getDX])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$cell getDY])}]
+  lassign [$inst getLocation] x0 y0
+  set moved_um [expr {$moved_um + (abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts [format "output buffers moved to their pins: %d, %.1f um in all" $moved $moved_um]
+
 estimate_parasitics -placement
 report_stage_timing 5_1_global_place
 

@@ -166,17 +166,27 @@ set tree_cluster_diameter       50
 # the latest sink at SS rose from 362.7 to 381.5 ps and skew from 71.1 to
 # 98.2 ps. The builder's own grouping stands.
 
-# Clock gates are cloned into groups that one gate drives without a buffer,
-# and sized by the group's register count. Groups of up to 32 registers on
-# ICGx4 gave 162 register clock pins 80.5 ps of slew at TT (run R1), against
-# 60 ps; groups of at most 24 on ICGx5 leave room.
+# Clock gates are cloned into groups that one gate drives without a buffer.
+# Groups of up to 32 registers on ICGx4 gave 162 register clock pins 80.5 ps
+# of slew at TT (run R1), against 60 ps; groups of at most 24 on ICGx5 leave
+# room.
 set gate_group_sinks            24
 set gate_group_span             36
-#                               sinks  master
+
+# A gate is sized by its load: its register count plus the span of its group
+# (width plus height of the registers' box, um) over gate_span_per_sink. Sized
+# by count alone, a gate of six registers on ICGx1 across 35.5 um drove them
+# at 72.3 ps at TT (run R9). On R9's extracted wires at TT, the slew that each
+# size gives grows by 3.5, 2.7, 2.0 and 1.1 ps per register and by 1.10,
+# 0.68, 0.62 and 0.48 ps per um of span (ICGx1, x2, x3, x5; least squares
+# over 1,580 gates), so 3 um of span weighs about one register. Each size
+# takes up to about 45 ps on that fit, which was off by at most 12.8 ps.
+set gate_span_per_sink          3
+#                               load   master
 set gate_sizes {
-                                6      ICGx1_ASAP7_75t_SL
-                                12     ICGx2_ASAP7_75t_SL
-                                18     ICGx3_ASAP7_75t_SL
+                                11     ICGx1_ASAP7_75t_SL
+                                18     ICGx2_ASAP7_75t_SL
+                                26     ICGx3_ASAP7_75t_SL
                                 1000   ICGx5_ASAP7_75t_SL
 }
 
