@@ -514,7 +514,11 @@ pin is ever moved across the trunk gate.
 
 Each unit clock gate of the RTL is cloned after placement, one clone for each
 compact group of at most 24 of its registers within 36 um, and each clone is
-placed among its group and sized by it. The tree below the trunk gate is built
+placed among its group and sized by its load: the register count plus one
+register's worth for each 3 um of the group's span (width plus height), on
+ICGx1 up to 11, ICGx2 up to 18, ICGx3 up to 26 and ICGx5 above. Sized by
+count alone, six registers 35.5 um apart on ICGx1 took 72.3 ps of clock slew
+at TT against 60 ps (run R9). The tree below the trunk gate is built
 down to these clones, so every clone is a leaf driver with no buffer below it,
 the same as the tree's own leaf buffers. The tree builder groups the clones
 four to a leaf buffer; larger groups (ten within 45 um, run R6) came out
