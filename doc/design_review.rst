@@ -84,9 +84,10 @@ The state of each cover, as measured, is given below.
           14,427 cycles per superblock, under 14,700
    R2     big_then_small 14,427 cycles; the array waits about 11 cycles   covered
           a superblock on the ring
-   R3     routed run R5, extracted: loop halves at +266.4 ps and          covered
-          +15.1 ps at SS (runs R3 and R4: +147.9 ps and +88.2 ps; run
-          R1: +142.1 ps and +14.5 ps; placed run P4: +181 and +247 ps)
+   R3     release run R10, extracted: loop halves at +235.5 ps and        covered
+          +30.6 ps at SS (run R5: +266.4 ps and +15.1 ps; runs R3 and
+          R4: +147.9 ps and +88.2 ps; run R1: +142.1 ps and +14.5 ps;
+          placed run P4: +181 and +247 ps)
    R4     every throughput run sends neighbor packets 40 cycles after     covered
           their neighbors' results
    R5     every run has back-to-back passes; the mutant draw caught       covered
@@ -104,8 +105,8 @@ The state of each cover, as measured, is given below.
           hold repair and global routing with the scan chains in leaf
           order (run R6, 2,595 hold cells), against 136,548 in R5
           (10,511 hold cells; runs R3 and R4: 126,916 and 139,082
-          after routing); 127,432 in R9's final database; the planned
-          size is corrected
+          after routing); 127,432 in R9's final database and 127,551
+          in the release run R10's; the planned size is corrected
           (specification, section 4.7)
    R12    density and congestion maps of P1 and P4 (run records)          covered
    S1     every run keeps eight credits with ``cmd_ready`` high; no       covered

@@ -17,11 +17,11 @@ on the east edge) and the fabric's AHB-Lite bus (north edge). The ports,
 packets and registers are given in the madoc_pal interface document, and the
 floorplan and clocking in the madoc_pal specification, sections 7 and 8.
 
-The views come from the best routed database, which is not signed off: run R9
-of the frozen RTL meets setup (+3.2 ps at SS) and hold (+1.8 ps at FF) after
-extraction, but 6 register clock pins miss the 60 ps clock slew target at TT
-(72.3 ps) and its core insertion at SS is 12.8 ps over the target (see the
-README and the run records).
+The views come from the signed-off database of release 1.0, run R10 of the
+frozen RTL: the sign-off command gives SIGNOFF PASS, with setup +6.7 ps at SS
+and hold +5.6 ps at FF after extraction. One target of the project's own is
+missed: core clock insertion at SS is 14.0 ps over the target (section 4;
+see the README and the run records).
 
 2. Outline and pins
 ===================
@@ -61,7 +61,7 @@ M8 straps of the same width and pitch, the first 2.0 um inside the core. The
 chip's M9 straps over the macro must coincide with these pins, or its bumps
 must land on them.
 With ideal supplies at the M9 pins, the macro's own static drop is
-2.03% on ``VDD`` and 1.82% on ``VSS`` (run R9, sign-off ``ir``), which leaves about 1% of
+2.16% on ``VDD`` and 1.82% on ``VSS`` (run R10, sign-off ``ir``), which leaves about 0.8% of
 the 3% per rail to the chip's grid and bumps. That figure takes 2.5 mW for
 each 256x128 SRAM and 1.5 mW for each 256x64 SRAM, since the SRAM views carry
 no power.
@@ -80,15 +80,16 @@ this insertion in mind.
    =======  ==============  ==============  ==========
    Corner   Earliest sink   Latest sink     Skew
    =======  ==============  ==============  ==========
-   SS       290.5 ps        362.8 ps        72.2 ps
-   FF       198.4 ps        261.2 ps        62.7 ps
+   SS       291.5 ps        364.0 ps        72.5 ps
+   FF       198.7 ps        261.6 ps        63.0 ps
    =======  ==============  ==============  ==========
 
-The figures come from run R9's extracted database (``flow/clock_report.tcl``),
+The figures come from run R10's extracted database (``flow/clock_report.tcl``),
 SRAM clock pins included (estimates, since the SRAM views are typical-only).
 The targets are 350 ps of insertion and 80 ps of skew at each corner, so SS
-insertion is 12.8 ps over. ``hclk`` reaches its 76 registers in about
-100 ps at SS.
+insertion is 14.0 ps over. ``hclk`` reaches its 76 registers in about
+100 ps at SS. Register clock pins see at most 53.2 ps of slew at TT (sign-off
+``clocks``), against 60 ps.
 
 The core clock passes one block clock gate at the top of the macro's tree.
 When the block has no work the whole tree below it stops. ``smp_tvalid`` and
@@ -153,7 +154,7 @@ out of the chains.
 ========
 
 Power at TT (0.7 V, 25 C) from the bench runs on the final netlist with its
-extracted wires (run R9, ``tests/power``) is listed below. Every total includes the
+extracted wires (run R10, ``tests/power``) is listed below. Every total includes the
 SRAMs' abstract views and is an estimate.
 
 .. table::
@@ -207,15 +208,15 @@ each one. The views and their checks are listed below.
    Liberty at SS and FF     loads in OpenSTA; sample setup and hold, command
                             enable, result and AHB clock-to-output, AHB input and
                             ``core_clk`` insertion agree with the block within
-                            5 ps, except the result clock-to-output (5.07 ps
-                            at SS and 5.29 ps at FF on R9, whose path ends in
-                            17.0 ps of wire from the output buffer to the pin)
+                            5 ps (within 0.5 ps on R10 at SS and FF; each
+                            output's buffer sits at its pin)
    =======================  =====================================================
 
 The Liberty models are written from constraints without a driving cell, so
 their arcs carry no driver delay. They carry only the latest clock-to-output
 of each output, so a chip's hold check on the outputs is optimistic by up to
-about 26 ps at SS and 11 ps at FF (R9's sample outputs). They leave out derates, uncertainty and the 10% derate on
+about 26 ps at SS and 14 ps at FF (R10's sample outputs: 25.6 ps and
+14.2 ps). They leave out derates, uncertainty and the 10% derate on
 the SRAMs. The SRAMs are the kit's abstract fakeram macros with a
 typical-only timing view, so every timing and power figure that includes them
 is an estimate.

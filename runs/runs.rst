@@ -14,10 +14,10 @@ Every run of the flow that decided something is listed below, failed ones too.
 Timing is setup at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty. Up to
 P5 it comes from estimated placement parasitics and ideal clocks, so it is an
 estimate; C1, C2 and R3a have a built tree and placement or global-route
-parasitics, and R1 to R9 extracted parasitics (R4b:
+parasitics, and R1 to R10 extracted parasitics (R4b:
 global-route parasitics). Hold is before the clock tree and before hold repair up to P5,
 and at FF after repair from C1 on (R3a: at the clock-tree stage, on scan shift
-paths; R9: the sign-off run's FF figure). Overflow is that of the global route. Area is standard-cell area after
+paths; R9 and R10: the sign-off run's FF figure). Overflow is that of the global route. Area is standard-cell area after
 synthesis. Each run has a record in this folder.
 
 .. table::
@@ -44,6 +44,7 @@ synthesis. Each run has a record in this folder.
    R7    eef449e     4f33642, 8c099b6   detail route  -21.3      -305.5      -3.6      0         0      17,032
    R8    eef449e     1f19e1a            routed ECO    +3.2       0           not run   0         0      17,032
    R9    eef449e     1f19e1a, 2033265   final         +3.2       0           +1.8      0         0      17,032
+   R10   eef449e     171a0a9            final         +6.7       0           +5.6      0         0      17,032
    ====  ==========  =================  ============  =========  ==========  ========  ========  =====  =========
 
 The RTL column gives the commit whose ``rtl/`` the run synthesized; P3 took
@@ -67,3 +68,4 @@ and ``constraints/`` match the scripts that ran.
 - R5e, R6 and R7's clock tree (routed ECO on R5, stopped; whole sign-off run on R5; scan chains in leaf order, gate groups, free leaf split): ``r6_leaf_chains.rst``
 - R7 and R8 (global-route slew margin, rerouting ECO stopped, swap-first ECO): ``r8_swap_eco.rst``
 - R9 (the ECO's crash found and mended, 123 Vt swaps close setup and hold, whole sign-off run, hand-off views): ``r9_swap_close.rst``
+- R10 (release run of release 1.0 from a clean checkout: load-sized clock gates, output buffers at their pins, the routed ECO's reroute to a clean route, SIGNOFF PASS, hand-off views): ``r10_release.rst``
