@@ -19,8 +19,8 @@ sign-off command started, the clone took ``d0fb8ac``, which changes only
 ``signoff/pending`` (the clock pin slew row goes, see section 3) and the
 specification's paragraph on clock gate sizes; the flow
 stages had all been built by then and no flow input differs between the two
-commits. The commits after ``d0fb8ac`` change only the README, ``doc/`` and
-``runs/``.
+commits. The commits after ``d0fb8ac`` change only the README, ``doc/``,
+``runs/`` and the text of the pending insertion row.
 
 ``171a0a9`` holds two flow changes against R9:
 
@@ -63,9 +63,10 @@ commits. The commits after ``d0fb8ac`` change only the README, ``doc/`` and
    final, GDS          197, 26     setup SS +6.7 ps
    ==================  ==========  ============================================
 
-R9 had 1,382 hold buffers at the clock tree stage on the same placement; the
-new gate sizes moved the registers' clock arrivals and the stage's hold
-repair added 909 more. The detailed route's hold at FF came out at
+R9 had 1,382 hold buffers at the clock tree stage on the same placement;
+with the new gate sizes the stage's hold repair added 909 more (2,251
+endpoints under its margin against R9's 2,288; which paths took the extra
+cells was not read out). The detailed route's hold at FF came out at
 -15.6 ps (R9: -3.64 ps).
 
 Routed ECO
@@ -90,8 +91,8 @@ then ran for the first time to the end: hold repair added 35 delay cells
 (HB4xp67) at the 8 ps margin, and 596 nets lost their wires and were
 rerouted. The first router attempt stopped with DRT-1231 on
 ``u_rank_table/entry[473]_reg/SE``, whose net then lost its wires too; the
-second ended clean (1,906 violations after the first pass, 136, 36, 5,
-then 0).
+second ended clean (1,906 violations after the first pass, then 136, 36,
+1, 1 and 0).
 
 .. table::
 
@@ -152,7 +153,7 @@ with its extracted SPEF at TT and found every gated register clock pin at
   cycles. ``equiv`` 6 of 6, ``gatesim`` 24 of 24, ``bench`` 16 of 16.
 - ``drc`` 3 of 3 (0 violations; the deck ran on 116 of the die's 580
   windows, as the command draws them), ``lvs`` 7 of 7, ``routing`` 6 of 6.
-- ``size``: 127,551 placed cells, 117,910 without buffers and ties.
+- ``size``: 127,551 placed cells, 117,907 without buffers and ties.
 - ``record``: 16 of 16 within 2% of ``runs/signoff.csv``, which holds R9's
   figures (setup 0.003225 ns and hold 0.001779 ns recorded; R10 gives
   0.006702 ns and 0.005578 ns, within the 0.0222 ns band).

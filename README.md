@@ -63,7 +63,7 @@ and own checks on its final database.
 | Final netlist against the RTL | proved | 7 of 7 items; 443 of 69,369 compare points rest on 20,000 random cycles | R10, `rtl` | met |
 | Figures against `runs/signoff.csv` | within 2% | 16 of 16 (the file holds R9's figures) | R10, `record` | met |
 | Hand-off views | written and checked | every view; Liberty arcs within 0.5 ps of the block at SS and FF | R10, `make handoff` | met |
-| Placed cells, planned size | 50,000 | 127,551 cells in the final database (117,910 without buffers and ties, `size`) | R10 | over plan, see below |
+| Placed cells, planned size | 50,000 | 127,551 cells in the final database (117,907 without buffers and ties, `size`) | R10 | over plan, see below |
 
 The planned size of about 50,000 placed cells does not hold: synthesis at the
 smallest lane count gives 127,100 mapped ASAP7 cells, and the tree's gate
@@ -126,9 +126,9 @@ names, refuses the quick mode, so a quick placement never reaches sign-off.
 The flow side sets the length of CI. Synthesis, floorplan, power grid and
 scan, the quick placement (165 s) and the early run (its constraint items,
 458 s) follow one another; CI took 12 min 22 s on a clean clone of
-`171a0a9` with an empty HOME, beside the release run's synthesis and
-placement (12 min 13 s on `a5ae47d` on an otherwise idle machine), while
-the tests take about 10 to 16 minutes.
+the release commit `8f97748` with an empty HOME on an otherwise idle
+machine (also 12 min 22 s on `171a0a9` beside the release run's synthesis
+and placement), while the tests take about 10 to 16 minutes.
 
 `make handoff` writes every view that chip integration receives (GDS, LEF
 abstract, netlists, SPEF, standalone SDC and Liberty models at SS and FF)
