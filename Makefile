@@ -74,13 +74,23 @@ SIGNOFF_ITEMS := $(BUILD)/signoff_items
 
 # Runs one item into its own log and records its verdict. A failed item does
 # not stop the ones after it. Items call make through a variable of their own,
-# so that make -n lists them instead of running them.
+# so that make -n lists them instead of running them. An item that ran to
+# the end and missed only limits whose keys stand in the pending list is
+# open, not passed.
 signoff_make = $(MAKE) --no-print-directory
+PENDING      := signoff/pending
 
 define signoff_item
 	@echo "signoff: $(1)"
 	@( $(2) ) > $(SIGNOFF_ITEMS)/$(1).log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ]; then verdict=pass; else verdict="FAIL (exit $$status)"; fi; \
+	  missed=$$(sed -n 's/^clock limits missed://p' $(SIGNOFF_ITEMS)/$(1).log | tail -n 1); \
+	  unlisted=""; \
+	  for key in $$missed; do \
+	    awk -v key=$$key '$$1 == key { found = 1 } END { exit !found }' $(PENDING) || unlisted="$$unlisted $$key"; \
+	  done; \
+	  if [ $$status -eq 0 ]; then verdict=pass; \
+	  elif [ -n "$$missed" ] && [ -z "$$unlisted" ]; then verdict="open ($$(echo $$missed))"; \
+	  else verdict="FAIL (exit $$status)"; fi; \
 	  printf "%-16s %-14s %s\n" $(1) "$$verdict" $(SIGNOFF_ITEMS)/$(1).log | tee -a $(SIGNOFF_ITEMS)/summary.txt
 endef
 
@@ -102,7 +112,9 @@ signoff: flow-all
 	@echo
 	@cat $(SIGNOFF_ITEMS)/summary.txt
 	@failed=$$(grep -c FAIL $(SIGNOFF_ITEMS)/summary.txt); \
-	  if [ $$failed -gt 0 ]; then echo "signoff: $$failed of 6 items failed"; exit 1; fi; \
+	  open=$$(grep -c " open (" $(SIGNOFF_ITEMS)/summary.txt); \
+	  if [ $$failed -gt 0 ]; then echo "signoff: $$failed of 6 items failed, $$open open"; exit 1; fi; \
+	  if [ $$open -gt 0 ]; then echo "signoff: $$open of 6 items open in $(PENDING), none failed"; exit 0; fi; \
 	  echo "signoff: all 6 items passed"
 
 clean:

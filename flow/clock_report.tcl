@@ -54,48 +54,67 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Latency of each sink, midway between its early and late arrival
 set latencies [dict create]
+set unclocked {}
 dict for {name kind} $sinks {
   set pin [get_pins $name]
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} {
-    dict lappend latencies unclocked $name
+    lappend unclocked $name
     continue
   }
   set early [get_property $pin arrival_min_rise]
   set late  [get_property $pin arrival_max_rise]
   set clock [get_name [lindex $clocks 0]]
-  dict lappend latencies "$clock $kind" [expr {($early + $late) / 2.0}]
+  dict lappend latencies "$clock $kind" [list [expr {($early + $late) / 2.0}] $name]
 }
 
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
+proc figures {entries} {
+  set sorted [lsort -real -index 0 $entries]
+  set values [lmap entry $sorted {lindex $entry 0}]
+  return [list [llength $values] [lindex $values 0] [lindex $values end] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted 0 1] [lindex $sorted end 1]]
+}
+
+# The specification's limits hold over every register and SRAM clock pin of
+# a clock together
+set insertion_limit 350.0
+set skew_limit      80.0
+
 set report [open $report_dir/$stage.clock.$corner.rpt w]
-puts $report [format "%-8s %-6s %-10s %7s %8s %8s %8s %8s" \
+puts $report [format "%-8s %-8s %-10s %7s %8s %8s %8s %8s" \
   corner clock sinks count min_ps max_ps mean_ps skew_ps]
-foreach clock {core_clk hclk} {
+set verdicts {}
+foreach {clock prefix} {core_clk clock hclk hclk} {
   set all {}
   foreach kind {register macro} {
     if {![dict exists $latencies "$clock $kind"]} {
       continue
     }
-    set values [dict get $latencies "$clock $kind"]
-    lappend all {*}$values
-    set min  [tcl::mathfunc::min {*}$values]
-    set max  [tcl::mathfunc::max {*}$values]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts $report [format "%-8s %-6s %-10s %7d %8.1f %8.1f %8.1f %8.1f" \
-      $corner $clock $kind [llength $values] $min $max $mean [expr {$max - $min}]]
+    set entries [dict get $latencies "$clock $kind"]
+    lappend all {*}$entries
+    lassign [figures $entries] count min max mean
+    puts $report [format "%-8s %-8s %-10s %7d %8.1f %8.1f %8.1f %8.1f" \
+      $corner $clock $kind $count $min $max $mean [expr {$max - $min}]]
   }
-  set min [tcl::mathfunc::min {*}$all]
-  set max [tcl::mathfunc::max {*}$all]
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  puts $report [format "%-8s %-6s %-10s %7d %8.1f %8.1f %8.1f %8.1f" \
-    $corner $clock every [llength $all] $min $max $mean [expr {$max - $min}]]
+  if {[llength $all] == 0} {
+    lappend verdicts [list miss ${prefix}_insertion_$corner "no sinks of $clock"]
+    continue
+  }
+  lassign [figures $all] count min max mean earliest latest
+  set skew [expr {$max - $min}]
+  puts $report [format "%-8s %-8s %-10s %7d %8.1f %8.1f %8.1f %8.1f" \
+    $corner $clock every $count $min $max $mean $skew]
+  lappend verdicts [list [expr {$max <= $insertion_limit ? "pass" : "miss"}] ${prefix}_insertion_$corner \
+    [format "%.1f ps at %s, limit %.0f ps" $max $latest $insertion_limit]]
+  lappend verdicts [list [expr {$skew <= $skew_limit ? "pass" : "miss"}] ${prefix}_skew_$corner \
+    [format "%.1f ps from %s (%.1f ps) to %s, limit %.0f ps" $skew $earliest $min $latest $skew_limit]]
 }
-if {[dict exists $latencies unclocked]} {
-  puts $report "unclocked sinks: [llength [dict get $latencies unclocked]]"
+if {[llength $unclocked] > 0} {
+  lappend verdicts [list miss unclocked_sinks_$corner "[llength $unclocked] sinks, first [lindex $unclocked 0]"]
 }
 
 # SLVT share of the standard cells, fill, decap and taps aside
@@ -108,5 +127,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set cells [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
 puts $report [format "SLVT share %.1f %% of %d cells" [expr {100.0 * [dict get $counts SL] / $cells}] $cells]
+puts $report ""
+set missed {}
+foreach verdict $verdicts {
+  lassign $verdict result key text
+  puts $report [format "%-5s %-22s %s" $result $key $text]
+  if {$result eq "miss"} {
+    lappend missed $key
+  }
+}
 close $report
 puts [exec cat $report_dir/$stage.clock.$corner.rpt]
+
+# A miss ends the session with its own status, so that make can tell it from
+# a crash
+if {[info exists ::env(CLOCK_JUDGE)] && [llength $missed] > 0} {
+  exit 3
+}

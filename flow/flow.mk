@@ -301,12 +301,27 @@ $(FLOW_DIR)/6_final.gds: $(call flow_digest,6_final_gds,$(FLOW_DIR)/6_final.gds,
                          $(FLOW_DIR)/6_final.odb
 	$(call flow_run,6_final_gds,$(OPENROAD) -no_init -exit -python flow/gds.py $(FLOW_DIR)/6_final.odb $@)
 
-# The final report times the tree with the extracted parasitics
+# The final report times the tree with the extracted parasitics and judges
+# it. Both corners are read before a miss at either fails the report, and a
+# session that ends with status 3 missed a limit rather than crashed.
 $(FLOW_DIR)/reports/6_final.clock.rpt: $(call flow_digest,6_final_clock,$(FLOW_DIR)/reports/6_final.clock.rpt, \
                                          flow/clock_report.tcl $(FLOW_ROUTE) $(FLOW_SDC)) \
                                        $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef
-	$(call flow_run,6_final_clock_ss,env CLOCK_STAGE=6_final CLOCK_CORNER=SS CLOCK_SPEF=$(FLOW_DIR)/6_final.spef \
-	  $(call flow_route_openroad,clock_report))
-	$(call flow_run,6_final_clock_ff,env CLOCK_STAGE=6_final CLOCK_CORNER=FF CLOCK_SPEF=$(FLOW_DIR)/6_final.spef \
-	  $(call flow_route_openroad,clock_report))
-	@cat $(FLOW_DIR)/reports/6_final.clock.SS.rpt $(FLOW_DIR)/reports/6_final.clock.FF.rpt > $@
+	@mkdir -p $(FLOW_LOGS)
+	@missed=""; crashed=""; \
+	for corner in SS FF; do \
+	  echo "flow: 6_final_clock_$$corner"; \
+	  rm -f $(FLOW_DIR)/reports/6_final.clock.$$corner.rpt; \
+	  /usr/bin/time -f "6_final_clock_$$corner: %e s" -o $(FLOW_LOGS)/6_final_clock_$$corner.time \
+	    env CLOCK_STAGE=6_final CLOCK_CORNER=$$corner CLOCK_SPEF=$(FLOW_DIR)/6_final.spef CLOCK_JUDGE=1 \
+	    $(call flow_route_openroad,clock_report) > $(FLOW_LOGS)/6_final_clock_$$corner.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] || [ $$status -eq 3 ]; then \
+	    cat $(FLOW_DIR)/reports/6_final.clock.$$corner.rpt; \
+	    missed="$$missed $$(awk '$$1 == "miss" { print $$2 }' $(FLOW_DIR)/reports/6_final.clock.$$corner.rpt)"; \
+	  else \
+	    tail -n 30 $(FLOW_LOGS)/6_final_clock_$$corner.log; crashed="$$crashed $$corner"; \
+	  fi; \
+	done; \
+	if [ -n "$$crashed" ]; then echo "clock report did not finish at:$$crashed"; exit 1; fi; \
+	if [ -n "$$(echo $$missed)" ]; then echo "clock limits missed:$$missed"; exit 1; fi; \
+	cat $(FLOW_DIR)/reports/6_final.clock.SS.rpt $(FLOW_DIR)/reports/6_final.clock.FF.rpt > $@
