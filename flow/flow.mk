@@ -325,3 +325,20 @@ $(FLOW_DIR)/reports/6_final.clock.rpt: $(call flow_digest,6_final_clock,$(FLOW_D
 	if [ -n "$$crashed" ]; then echo "clock report did not finish at:$$crashed"; exit 1; fi; \
 	if [ -n "$$(echo $$missed)" ]; then echo "clock limits missed:$$missed"; exit 1; fi; \
 	cat $(FLOW_DIR)/reports/6_final.clock.SS.rpt $(FLOW_DIR)/reports/6_final.clock.FF.rpt > $@
+
+# ------------------------------------------------------------------------------
+# Clock read-out
+# ------------------------------------------------------------------------------
+
+# Stages of the latest core clock sinks at SS, their count by unit, and a
+# picture of every sink's latency by location. The final stage is read with
+# its extracted parasitics, an earlier one with the placement estimate.
+READOUT_STAGE ?= 6_final
+READOUT_DIR   := $(FLOW_DIR)/reports/readout_$(READOUT_STAGE)
+
+.PHONY: clock-readout
+
+clock-readout: $(FLOW_DIR)/$(READOUT_STAGE).odb $(if $(filter 6_final,$(READOUT_STAGE)),$(FLOW_DIR)/6_final.spef)
+	$(call flow_run,$(READOUT_STAGE)_readout,env CLOCK_STAGE=$(READOUT_STAGE) CLOCK_CORNER=SS READOUT_DIR=$(READOUT_DIR) \
+	  $(if $(filter 6_final,$(READOUT_STAGE)),CLOCK_SPEF=$(FLOW_DIR)/6_final.spef) $(call flow_openroad,clock_readout))
+	$(PYTHON) flow/arrival_png.py $(READOUT_DIR)/arrival.SS.csv $(READOUT_DIR)/arrival.SS.png
