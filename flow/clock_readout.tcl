@@ -49,7 +49,8 @@ proc latency {pin} {
 set sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set clocks [get_property $pin clocks]
-  if {[llength $clocks] == 1 && [get_name $clocks] eq "core_clk"} {
+  if {[llength $clocks] == 1 && [get_name $clocks] eq "core_clk"
+      && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     lappend sinks $pin
   }
 }

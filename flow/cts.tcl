@@ -210,7 +210,10 @@ read_flow_constraints
 # sinks, the trunk gate and the free registers, which left the port's own
 # driver a 148 um wire and reached the trunk gate at 157 ps at SS (run R4).
 # The buffers between the clock pin and each trunk gate are set along the
-# line from the pin to the gate instead, the first beside the pin.
+# line from the pin to the gate instead, the first beside the pin. Only that
+# one is kept: the second cost every sink below the gate 27.9 ps at SS for a
+# 47 um wire (run R10, extracted), and one BUFx24 drives the 96 um to the
+# gate 17.5 ps sooner on the placement estimate.
 set clock_pin_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
 set clock_pin_x   [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2}]
 set clock_pin_y   [expr {[[$block getCoreArea] yMax] - $dbu}]
@@ -225,6 +228,19 @@ foreach gate $trunk_gates {
     set chain [linsert $chain 0 $inst]
     set net [[$inst findITerm A] getNet]
   }
+  foreach inst [lrange $chain 1 end] {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set chain [lrange $chain 0 0]
   lassign [$gate getLocation] gate_x gate_y
   set count [llength $chain]
   for {set index 0} {$index < $count} {incr index} {
@@ -237,12 +253,197 @@ foreach gate $trunk_gates {
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Leaf balance
+# Late leaves
 # ------------------------------------------------------------------------------
 
 proc rise_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
+
+# The tree's bottom level reaches leaf buffers at the die's edges over wires of
+# up to 160 um (47.5 ps of wire at SS on run R10's extracted tree), and those
+# leaves held every sink over 350 ps. Such a leaf hangs on a branch of its own
+# from an earlier tap instead. The branch's first buffer stands beside the
+# tap, so the tap's net stays short.
+proc is_tree_buffer {inst} {
+  global tree_root_buffer tree_buffers
+  return [expr {[lsearch -exact [concat $tree_root_buffer $tree_buffers] [[$inst getMaster] getName]] >= 0}]
+}
+
+proc drives_tree_buffer {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst && [is_tree_buffer [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Registers of core_clk below a trunk gate, by the leaf buffer that drives
+# them or their clock gate. A clock gate that the leaf balance hung on an
+# upper tap has no leaf buffer of its own.
+proc leaf_buffer_registers {} {
+  global trunk_gates
+  set leaves [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clocks [get_property $pin clocks]
+    set iterm  [sta::sta_to_db_pin $pin]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "core_clk" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm CLK] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+      continue
+    }
+    set leaf [$driver getInst]
+    if {[drives_tree_buffer $leaf]} {
+      continue
+    }
+    if {[lsearch -exact $trunk_gates [clock_branch_head [[$leaf findITerm A] getNet]]] >= 0} {
+      dict lappend leaves $leaf $pin
+    }
+  }
+  return $leaves
+}
+
+proc build_branch {tap_net tap leaf count name} {
+  global block late_branch_master
+  lassign [$tap getLocation] tap_x tap_y
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set from $tap_net
+  set made {}
+  for {set index 0} {$index < $count} {incr index} {
+    set share  [expr {double($index) / $count}]
+    set buffer [odb::dbInst_create $block $late_branch_master ${name}_$index]
+    set net    [odb::dbNet_create $block ${name}_${index}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($tap_x + $share * ($leaf_x - $tap_x))}] \
+      [expr {round($tap_y + $share * ($leaf_y - $tap_y))}]
+    $buffer setPlacementStatus PLACED
+    lappend made $buffer $net
+    set from $net
+  }
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect $from
+  return $made
+}
+
+proc branches_on {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    incr count [string match late_clock_branch_* [[$iterm getInst] getName]]
+  }
+  return $count
+}
+
+proc remove_branch {made leaf parent} {
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect $parent
+  foreach {buffer net} $made {
+    odb::dbInst_destroy $buffer
+  }
+  foreach {buffer net} $made {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Each round predicts a branch for every late leaf, and a leaf that is still
+# late is branched again with the last prediction's error
+proc branch_late_leaves {label} {
+  global block dbu trunk_gates branches branch_index late_leaf_window late_leaf_lead late_leaf_rounds \
+    late_branch_reach late_branch_step late_branch_stage_delay late_branches_per_tap
+  for {set round 1} {$round <= $late_leaf_rounds} {incr round} {
+    estimate_parasitics -placement
+    set leaves [leaf_buffer_registers]
+    set arrivals [lsort -real [lmap pin [concat {*}[dict values $leaves]] {rise_arrival $pin}]]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set target [expr {$median + $late_leaf_lead}]
+
+    # Taps are the tree buffers above the leaves, branches aside
+    set taps {}
+    foreach inst [$block getInsts] {
+      if {[is_tree_buffer $inst] && ![dict exists $leaves $inst] && ![string match late_clock_branch_* [$inst getName]]} {
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [lsearch -exact $trunk_gates [clock_branch_head $net]] >= 0} {
+          lappend taps [list $inst $net [rise_arrival [get_pins [$inst getName]/Y]]]
+        }
+      }
+    }
+
+    set built 0
+    dict for {leaf pins} $leaves {
+      set latest [tcl::mathfunc::max {*}[lmap pin $pins {rise_arrival $pin}]]
+      if {$latest <= $median + $late_leaf_window} {
+        continue
+      }
+      set own [expr {$latest - [rise_arrival [get_pins [$leaf getName]/A]]}]
+      set offset 0.0
+      if {[dict exists $branches $leaf]} {
+        lassign [dict get $branches $leaf] made parent predicted
+        set offset [expr {$latest - $predicted}]
+      } else {
+        set parent [[$leaf findITerm A] getNet]
+        if {[llength [$parent getITerms]] < 3} {
+          continue
+        }
+      }
+
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set best ""
+      set best_miss [expr {$latest - $target}]
+      foreach tap $taps {
+        lassign $tap inst net arrival
+        lassign [$inst getLocation] tap_x tap_y
+        set distance [expr {double(abs($tap_x - $leaf_x) + abs($tap_y - $leaf_y)) / $dbu}]
+        if {$net eq $parent || $distance > $late_branch_reach || [branches_on $net] >= $late_branches_per_tap} {
+          continue
+        }
+        set count [expr {max(1, int(ceil($distance / $late_branch_step)))}]
+        set predicted [expr {$arrival + $count * $late_branch_stage_delay + $own + $offset}]
+        if {abs($predicted - $target) < $best_miss} {
+          set best [list $inst $net $count $predicted]
+          set best_miss [expr {abs($predicted - $target)}]
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      if {[dict exists $branches $leaf]} {
+        remove_branch $made $leaf $parent
+      }
+      lassign $best inst net count predicted
+      set made [build_branch $net $inst $leaf $count late_clock_branch_$branch_index]
+      dict set branches $leaf [list $made $parent $predicted]
+      incr branch_index
+      incr built
+    }
+    puts [format "late leaves %s round %d: median %.1f ps, latest %.1f ps, %d branches built" \
+      $label $round $median [lindex $arrivals end] $built]
+    if {$built == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  set arrivals [lsort -real [lmap pin [concat {*}[dict values [leaf_buffer_registers]]] {rise_arrival $pin}]]
+  puts [format "late leaves %s: %d on branches of their own, latest register %.1f ps" $label [dict size $branches] \
+    [lindex $arrivals end]]
+}
+
+set late_branch_master [$db findMaster $late_branch_buffer]
+set branches [dict create]
+set branch_index 0
+branch_late_leaves "before the leaf balance"
+
+# ------------------------------------------------------------------------------
+# Leaf balance
+# ------------------------------------------------------------------------------
 
 # Arrivals at the registers of core_clk, by the tree buffer or clock gate
 # that drives them
@@ -280,13 +481,13 @@ proc clock_input {inst} {
 }
 
 # Every tree buffer lies above the clock gates, so each is a tap that a leaf
-# or an SRAM gate can hang on
+# or an SRAM gate can hang on. A late leaf's branch serves that leaf alone.
 set taps {}
 foreach master [concat $tree_root_buffer $tree_buffers] {
   foreach cell [get_cells -quiet -filter "ref_name == $master"] {
     set inst [sta::sta_to_db_inst $cell]
     set net  [[$inst findITerm Y] getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ![string match late_clock_branch_* [$inst getName]]
         && [get_name [get_property [get_pins -of_objects $cell -filter "direction == output"] clocks]] eq $sram_clock} {
       lassign [$inst getLocation] x y
       lappend taps [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
@@ -361,6 +562,12 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 }
 lassign [median_arrival [leaf_groups]] median earliest latest
 puts [format "leaf balance: median %.1f ps, span %.1f to %.1f ps" $median $earliest $latest]
+
+# A moved clock gate loads its new tap, which makes the other leaves there
+# later (run R11a: the latest register from 346.7 to 350.2 ps), so late
+# leaves are branched once more
+branch_late_leaves "after the leaf balance"
+lassign [median_arrival [leaf_groups]] median earliest latest
 
 # ------------------------------------------------------------------------------
 # Free registers

@@ -188,25 +188,69 @@ set early_inputs [dict create]
 set early_master [$db findMaster $free_delay_buffer]
 set leaf_master  [$db findMaster [lindex $tree_buffers 0]]
 set early_index  0
+# Takes a clock buffer out, its loads back on its input net
+proc remove_clock_buffer {buffer} {
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# A group that shares its net first gets a leaf buffer of its own, so its
+# first stage adds two buffers. A stage that lands a group more than the
+# window after the median is taken out again, and the group keeps the stages
+# before it (run R11b: 30 registers from early to 26.3 ps after the median in
+# one stage, the latest sinks of the block on this estimate).
 for {set stage 1} {$stage <= $free_delay_stages && [dict size $early_groups] > 0} {incr stage} {
   set still [dict create]
+  set added [dict create]
   dict for {name pins} $early_groups {
     if {$stage > 1 && [mean_arrival $pins] >= $early_median - $balance_window} {
       continue
     }
+    set made {}
     if {![dict exists $early_inputs $name]} {
-      dict set early_inputs $name [leaf_delay_input [lmap pin $pins {sta::sta_to_db_pin $pin}] \
+      set input [leaf_delay_input [lmap pin $pins {sta::sta_to_db_pin $pin}] \
         $leaf_master early_clock_leaf_$early_index]
+      if {[string match early_clock_leaf_* [[$input getInst] getName]]} {
+        lappend made [$input getInst]
+      }
+      dict set early_inputs $name $input
       incr early_index
     }
-    dict set early_inputs $name [clock_buffer_ahead [dict get $early_inputs $name] $early_master \
+    set input [clock_buffer_ahead [dict get $early_inputs $name] $early_master \
       early_clock_delay_${early_index}_$stage]
+    set made [linsert $made 0 [$input getInst]]
+    dict set early_inputs $name $input
+    dict set added $name $made
     incr early_index
     dict incr early_count $name
     dict set still $name $pins
   }
-  set early_groups $still
   estimate_parasitics -placement
+
+  set undone 0
+  dict for {name made} $added {
+    if {[mean_arrival [dict get $still $name]] > $early_median + $balance_window} {
+      foreach buffer $made {
+        remove_clock_buffer $buffer
+      }
+      dict incr early_count $name -1
+      dict unset still $name
+      incr undone
+    }
+  }
+  if {$undone > 0} {
+    puts "early leaves stage $stage: $undone groups taken back, landing after the window"
+    estimate_parasitics -placement
+  }
+  set early_groups $still
 }
 dict for {name pins} $early_all {
   puts [format "early leaf %s: %d registers at %.1f ps after %d buffers" $name [llength $pins] \

@@ -194,6 +194,24 @@ set gate_sizes {
 # the tree below it
 set trunk_gate_master           ICGx5_ASAP7_75t_SL
 
+# A leaf buffer whose latest register lands more than the window after the
+# median (ps, late arrival at SS) gets a branch of its own from an earlier
+# tap: a buffer beside the tap and repeaters at most a step apart (um) along
+# the line to the leaf. The tap is chosen by a predicted arrival of the stage
+# delay for each branch buffer (fit to 15 trial branches on run R10's tree,
+# 4.4 ps early on average), and a leaf still late is branched again with the
+# error of the last prediction. Each branch loads its tap, so a tap takes
+# only a few (run R11a: eight on one level-3 buffer took its delay from
+# 40.7 to 47.0 ps for a whole eighth of the tree).
+set late_leaf_window            20
+set late_leaf_lead              0
+set late_leaf_rounds            3
+set late_branch_buffer          BUFx16f_ASAP7_75t_SL
+set late_branch_step            60
+set late_branch_reach           150
+set late_branch_stage_delay     22
+set late_branches_per_tap       2
+
 # Registers ahead of the block clock gate, and leaves that land early, get up
 # to this many delay buffers ahead of their leaf driver, one a round, to land
 # within the window of the median. They are SLVT like the tree, so that they
