@@ -1,6 +1,6 @@
 # ==============================================================================
 # handoff_timing.tcl
-# Slack and sample arcs shared by the hand-off checks
+# Slack and port arcs shared by the hand-off checks
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -19,86 +19,157 @@ proc worst_slack_at {scene side} {
 }
 
 # ------------------------------------------------------------------------------
-# Sample arcs
+# Ports
 # ------------------------------------------------------------------------------
 
-# A few arcs of each interface, compared between the block and its model
-#                     name                kind         port            clock
-set sample_arcs {
-                      {sample_setup       setup        smp_tdata[0]    core_clk}
-                      {sample_hold        hold         smp_tdata[0]    core_clk}
-                      {command_setup      setup        cmd_valid       core_clk}
-                      {result_output      output       res_tdata[0]    core_clk}
-                      {result_valid       output       res_tvalid      core_clk}
-                      {ahb_input_setup    setup        haddr[2]        hclk}
-                      {ahb_input_hold     hold         haddr[2]        hclk}
-                      {ahb_output         output       hrdata[0]       hclk}
-                      {result_output_min  output_min   res_tdata[0]    core_clk}
-                      {ahb_output_min     output_min   hrdata[0]       hclk}
-                      {core_insertion_min insertion    min             core_clk}
-                      {core_insertion_max insertion    max             core_clk}
+# Ports of the hand-off netlist, as {direction range name}
+proc netlist_ports {netlist} {
+  set ports {}
+  set source [open $netlist]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*wire\s} $line]} {
+      break
+    }
+    if {[regexp {^\s*(input|output|inout)\s+(\[[0-9]+:[0-9]+\]\s+)?(\S+)\s*;} $line -> direction range name]} {
+      lappend ports [list $direction [string trim $range] $name]
+    }
+  }
+  close $source
+  return $ports
 }
 
-# The model counts every arc from the clock edge at the port, without
-# uncertainty, derates or port budgets, so the sample is timed alike: the
-# port's delay is 0 and the clock has no uncertainty. The figure is then the
-# arc itself (ps), with the pin at the far end of the worst path. The model
-# has one clock-to-output arc, from the latest path, which the earliest
-# (output_min) is set against.
-proc sample_arc {kind port clock} {
-  set clock_object [get_clocks $clock]
-  set_clock_uncertainty 0 $clock_object
-  set period [get_property $clock_object period]
-
-  if {$kind eq "insertion"} {
-    with_output_to_variable text [list report_clock_latency -clocks $clock -include_internal_latency -digits 3]
-    set sinks {}
-    foreach line [split $text \n] {
-      if {[regexp {network latency (\S+)} $line -> pin]} {
-        lappend sinks $pin
-      }
-      if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> early late]} {
-        if {$port eq "min"} {
-          return [list $early [lindex $sinks 0]]
-        }
-        return [list $late [lindex $sinks end]]
-      }
-    }
-    error "no latency of $clock in the clock latency report"
-  }
-
-  set worst {}
-  if {$kind in {output output_min}} {
-    set side [expr {$kind eq "output" ? "max" : "min"}]
-    set_output_delay 0 -clock $clock_object [get_ports $port]
-    set ends [find_timing_paths -to [get_ports $port] -path_delay $side -group_path_count 1]
-  } else {
-    set_input_delay 0 -clock $clock_object [get_ports $port]
-    set side [expr {$kind eq "setup" ? "max" : "min"}]
-    set ends [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1]
-  }
-  foreach end $ends {
-    if {[get_name [get_property $end endpoint_clock]] ne $clock} {
+# Every port bit of the hand-off netlist, as {direction bit}
+proc netlist_port_bits {netlist} {
+  set bits {}
+  foreach port [netlist_ports $netlist] {
+    lassign $port direction range name
+    if {![regexp {\[([0-9]+):([0-9]+)\]} $range -> high low]} {
+      lappend bits [list $direction $name]
       continue
     }
-    set slack [get_property $end slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-      if {$kind in {output output_min}} {
-        set far [get_full_name [get_property $end startpoint]]
-      } else {
-        set far [get_full_name [get_property $end endpoint]]
+    for {set index [expr {min($high, $low)}]} {$index <= max($high, $low)} {incr index} {
+      lappend bits [list $direction "$name\[$index\]"]
+    }
+  }
+  return $bits
+}
+
+# The clock of each port's budget in an SDC written by write_sdc
+proc sdc_port_clocks {sdc} {
+  set clocks [dict create]
+  set source [open $sdc]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(\S+)\}\]\s*$} $line -> direction clock port]} {
+      if {![dict exists $clocks $port]} {
+        dict set clocks $port $clock
       }
     }
   }
-  if {$worst eq ""} {
-    error "no $kind path of $port on $clock"
+  close $source
+  return $clocks
+}
+
+# ------------------------------------------------------------------------------
+# Port arcs
+# ------------------------------------------------------------------------------
+
+# A Liberty model counts every arc from the clock edge at the port, without
+# uncertainty, derates or port budgets. The block is timed alike, so a port's
+# figure is the arc itself: budgets of 0 against a clock without uncertainty.
+proc clear_port_budgets {} {
+  foreach clock [get_clocks *] {
+    set_clock_uncertainty 0 $clock
   }
-  if {$kind eq "hold"} {
-    return [list [expr {-$worst}] $far]
+  unset_input_delay [all_inputs]
+  unset_output_delay [all_outputs]
+}
+
+# Setup and hold requirement (ps) of each input bit to one clock, with the
+# budgets of every input on that clock. Paths to the other clock's registers
+# are left out, since a model arc is relative to the clock that captures.
+# Rows are {kind port clock transition - value far-end}.
+proc input_arcs {clock bits} {
+  set clock_object [get_clocks $clock]
+  set period [get_property $clock_object period]
+  unset_input_delay [all_inputs]
+  set_input_delay 0 -clock $clock_object [get_ports $bits]
+  set rows {}
+  foreach bit $bits {
+    foreach {kind side} {setup max hold min} {
+      foreach transition {rise fall} {
+        set worst {}
+        foreach end [find_timing_paths -${transition}_from [get_ports $bit] -to $clock_object -path_delay $side] {
+          set end_clock [get_property $end endpoint_clock]
+          if {$end_clock eq "NULL" || $end_clock eq "" || [get_name $end_clock] ne $clock} {
+            continue
+          }
+          set slack [get_property $end slack]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set far [get_full_name [get_property $end endpoint]]
+          }
+        }
+        if {$worst eq ""} {
+          continue
+        }
+        set value [expr {$kind eq "setup" ? $period - $worst : -$worst}]
+        lappend rows [list $kind $bit $clock $transition - [format %.4f $value] $far]
+      }
+    }
   }
-  if {$kind eq "output_min"} {
-    return [list $worst $far]
+  return $rows
+}
+
+# Latest and earliest clock-to-output (ps) of each output bit, with the
+# external load (fF) of each bit given in a dictionary. Rows are
+# {kind port clock transition load value far-end}.
+proc output_arcs {bits port_clocks loads} {
+  set rows {}
+  foreach bit $bits {
+    set_load -pin_load [dict get $loads $bit] [get_ports $bit]
   }
-  return [list [expr {$period - $worst}] $far]
+  foreach bit $bits {
+    set clock [dict get $port_clocks $bit]
+    set clock_object [get_clocks $clock]
+    set period [get_property $clock_object period]
+    set_output_delay 0 -clock $clock_object [get_ports $bit]
+    foreach {kind side} {late max early min} {
+      foreach transition {rise fall} {
+        set worst {}
+        foreach end [find_timing_paths -${transition}_to [get_ports $bit] -path_delay $side] {
+          set start_clock [get_property $end startpoint_clock]
+          if {$start_clock eq "NULL" || $start_clock eq "" || [get_name $start_clock] ne $clock} {
+            continue
+          }
+          set slack [get_property $end slack]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set far [get_full_name [get_property $end startpoint]]
+          }
+        }
+        if {$worst eq ""} {
+          continue
+        }
+        set value [expr {$kind eq "late" ? $period - $worst : $worst}]
+        set load  [format %.3f [dict get $loads $bit]]
+        lappend rows [list $kind $bit $clock $transition $load [format %.4f $value] $far]
+      }
+    }
+  }
+  return $rows
+}
+
+# Earliest and latest insertion of one clock, with the sinks
+proc clock_insertion {clock} {
+  with_output_to_variable text [list report_clock_latency -clocks $clock -include_internal_latency -digits 3]
+  set sinks {}
+  foreach line [split $text \n] {
+    if {[regexp {network latency (\S+)} $line -> pin]} {
+      lappend sinks $pin
+    }
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> early late]} {
+      return [list $early [lindex $sinks 0] $late [lindex $sinks end]]
+    }
+  }
+  error "no latency of $clock in the clock latency report"
 }
