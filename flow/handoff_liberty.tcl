@@ -1,6 +1,6 @@
 # ==============================================================================
 # handoff_liberty.tcl
-# Liberty timing model of one corner
+# Late and early Liberty models of one corner
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -10,6 +10,8 @@ source [file join [file dirname [info script]] handoff_timing.tcl]
 set handoff_dir $::env(HANDOFF_DIR)
 set corner      $::env(HANDOFF_CORNER)
 set spef        $handoff_dir/madoc_pal_$corner.spef
+set late_lib    $handoff_dir/madoc_pal_$corner.lib
+set early_lib   $handoff_dir/madoc_pal_${corner}_early.lib
 
 # One corner a session, or the fast model takes the slow clock-to-output
 suppress_message STA 1212
@@ -29,9 +31,11 @@ read_spef $spef
 
 # The functional SDC as handed off, less its driving cells, which the model
 # would count into every arc from a port (the clock ports' into all of them).
-# The port budgets lose their reference pins too. The model leaves the budgets
-# out, and the sample arcs below set delays of their own, which OpenSTA can't
-# do safely over a delay with a reference pin.
+# The port budgets lose their reference pins, since the arcs below set delays
+# of their own, which OpenSTA can't do safely over a delay with a reference
+# pin. The reset ports lose their set_max_delay bounds, because Liberty has
+# no arc for a bound that ignores clock latency. Their arcs are then plain
+# recovery checks against each clock, and the chip sets its own bound.
 set model_sdc $handoff_dir/checks/madoc_pal_func.model.sdc
 set source [open $handoff_dir/madoc_pal_func.sdc]
 set text   [string map [list "\\\n" " "] [read $source]]
@@ -41,6 +45,9 @@ foreach line [split $text \n] {
   if {[string match "set_driving_cell *" $line]} {
     continue
   }
+  if {[regexp {^set_max_delay .*-from \[get_ports } $line]} {
+    continue
+  }
   regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line {} line
   puts $target $line
 }
@@ -48,40 +55,223 @@ close $target
 read_sdc $model_sdc
 
 # ------------------------------------------------------------------------------
-# Model
+# Late model from OpenSTA
 # ------------------------------------------------------------------------------
 
-write_timing_model -library_name madoc_pal_$corner -cell_name madoc_pal $handoff_dir/madoc_pal_$corner.lib
+# Its setup and hold arcs are kept. Its clock-to-output tables are replaced
+# below, because write_timing_model adds the output driver's own table delay
+# for the load to the arrival at an unloaded pin, which leaves out the wire
+# between driver and pin (about 1 ps at 10 fF) and comes out optimistic.
+write_timing_model -library_name madoc_pal_$corner -cell_name madoc_pal $late_lib
 
-# ------------------------------------------------------------------------------
-# Sample arcs of the block
-# ------------------------------------------------------------------------------
+set source [open $late_lib]
+set model_lines [split [read $source] \n]
+close $source
 
-# The model is built without derates and loads, and timing after a load is
-# changed is wrong until the parasitics are read again
-unset_timing_derate
-read_spef $spef
-
-set figures [open $handoff_dir/checks/arcs_$corner.block.tsv w]
-set paths   $handoff_dir/checks/arcs_$corner.block.rpt
-file delete $paths
-foreach arc $sample_arcs {
-  lassign $arc name kind port clock
-  lassign [sample_arc $kind $port $clock] value far
-  set estimate no
-  if {[llength [get_pins -quiet $far]]} {
-    if {[get_property [get_cells -of_objects [get_pins $far]] ref_name] in $macro_masters} {
-      set estimate yes
+set pin       {}
+set direction [dict create]
+set pin_cap   [dict create]
+set axis      [dict create]
+foreach line $model_lines {
+  if {[regexp {^    pin\("([^"]+)"\)} $line -> pin]} {
+    continue
+  }
+  if {[regexp {^    bus\(} $line]} {
+    set pin {}
+  }
+  if {$pin eq ""} {
+    continue
+  }
+  if {[regexp {^\s*direction : (\w+);} $line -> value]} {
+    dict set direction $pin $value
+  } elseif {[regexp {^\s*capacitance : ([-0-9.]+);} $line -> value]} {
+    dict set pin_cap $pin $value
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+    if {[dict get $direction $pin] eq "output" && $type ne "rising_edge"} {
+      error "$late_lib: $pin has a $type arc, which the early model would not cover"
+    }
+  } elseif {[regexp {^\s*index_1\("([^"]+)"\);} $line -> values]} {
+    if {[dict get $direction $pin] eq "output"} {
+      dict set axis $pin [lmap value [split $values ,] {string trim $value}]
     }
   }
-  puts $figures [format "%s\t%s\t%s\t%s\t%.3f\t%s\t%s" $name $kind $port $clock $value $far $estimate]
-  puts [format "%-20s %10.2f ps  %s%s" $name $value $far [expr {$estimate ? " (SRAM, estimate)" : ""}]]
-  if {$kind in {output output_min}} {
-    report_checks -to [get_ports $port] -path_delay [expr {$kind eq "output" ? "max" : "min"}] \
-      -format full_clock_expanded -digits 2 >> $paths
-  } elseif {$kind ne "insertion"} {
-    report_checks -from [get_ports $port] -path_delay [expr {$kind eq "setup" ? "max" : "min"}] \
-      -format full_clock_expanded -digits 2 >> $paths
+}
+set outputs [dict keys [dict filter $direction value output]]
+set port_clocks [sdc_port_clocks $model_sdc]
+
+# ------------------------------------------------------------------------------
+# Block at the table loads
+# ------------------------------------------------------------------------------
+
+# A chip counts the model pin's own capacitance into the load it looks up,
+# so the block is timed at each index less that capacitance. The model is
+# built without derates. The parasitics are read again after every change of
+# load, because OpenSTA keeps the wires reduced for the load they were first
+# timed with (1.3 ps early at 20 fF on res_tdata[0] at SS).
+unset_timing_derate
+clear_port_budgets
+
+set points [llength [dict get $axis [lindex $outputs 0]]]
+set tables [dict create]
+for {set point 0} {$point < $points} {incr point} {
+  set loads [dict create]
+  foreach bit $outputs {
+    set index [lindex [dict get $axis $bit] $point]
+    dict set loads $bit [expr {max(0.0, $index - [dict get $pin_cap $bit])}]
+    set_load -pin_load [dict get $loads $bit] [get_ports $bit]
+  }
+  read_spef $spef
+  foreach row [output_arcs $outputs $port_clocks $loads] {
+    lassign $row kind bit clock transition load value
+    dict lappend tables [list $bit $kind cell_$transition] $value
+  }
+  foreach bit $outputs {
+    foreach transition {rise fall} {
+      dict lappend tables [list $bit late ${transition}_transition] [get_property [get_ports $bit] slew_max_$transition]
+      dict lappend tables [list $bit early ${transition}_transition] [get_property [get_ports $bit] slew_min_$transition]
+    }
   }
 }
+foreach bit $outputs {
+  foreach kind {late early} {
+    foreach table {cell_rise cell_fall rise_transition fall_transition} {
+      set count [llength [dict get $tables [list $bit $kind $table]]]
+      if {$count != $points} {
+        error "$bit: $kind $table timed at $count of $points loads"
+      }
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Late and early models
+# ------------------------------------------------------------------------------
+
+# Late values are rounded up and early values down, so that the printed
+# table is never on the optimistic side of the block
+proc write_model {file library comment kind lines tables} {
+  set target [open $file w]
+  set pin {}
+  set table {}
+  foreach line $lines {
+    if {[regexp {^library \(} $line]} {
+      set line "library ($library) \{"
+    } elseif {[regexp {^(\s*comment\s*:)} $line -> head]} {
+      set line "$head \"$comment\";"
+    } elseif {[regexp {^    (pin|bus)\("([^"]+)"\)} $line -> group pin]} {
+      set table {}
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {$table ne "" && [dict exists $tables [list $pin $kind $table]] && [regexp {^(\s*values\(")} $line -> head]} {
+      set values {}
+      foreach value [dict get $tables [list $pin $kind $table]] {
+        if {$kind eq "late"} {
+          lappend values [format %.5f [expr {ceil($value * 1e5) / 1e5}]]
+        } else {
+          lappend values [format %.5f [expr {floor($value * 1e5) / 1e5}]]
+        }
+      }
+      set line "$head[join $values ,]\");"
+      set table {}
+    }
+    puts $target $line
+  }
+  close $target
+}
+
+write_model $late_lib  madoc_pal_$corner \
+  "madoc_pal at $corner, late arcs, read with read_liberty -max" late $model_lines $tables
+write_model $early_lib madoc_pal_${corner}_early \
+  "madoc_pal at $corner, early arcs, read with read_liberty -min" early $model_lines $tables
+
+# ------------------------------------------------------------------------------
+# Block arcs for the check
+# ------------------------------------------------------------------------------
+
+# Every port bit, at the SDC's loads and at each midpoint of the table, so
+# that the check also sees the interpolation between points
+set bits       [netlist_port_bits $handoff_dir/madoc_pal.v]
+set clock_ports [lmap clock [get_clocks *] {get_full_name [get_property $clock sources]}]
+set inputs     {}
+foreach bit $bits {
+  lassign $bit kind name
+  if {$kind eq "input" && $name ni $clock_ports} {
+    lappend inputs $name
+  }
+}
+
+set constants {}
+set sdc_loads [dict create]
+set source [open $model_sdc]
+while {[gets $source line] >= 0} {
+  if {[regexp {^set_case_analysis \S+ \[get_ports \{(\S+)\}\]} $line -> port]} {
+    lappend constants $port
+  } elseif {[regexp {^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]} $line -> load port]} {
+    dict set sdc_loads $port $load
+  }
+}
+close $source
+
+set check_loads [dict values $sdc_loads]
+set index [dict get $axis [lindex $outputs 0]]
+for {set point 1} {$point < $points} {incr point} {
+  lappend check_loads [expr {([lindex $index [expr {$point - 1}]] + [lindex $index $point]) / 2.0}]
+}
+set check_loads [lsort -real -unique $check_loads]
+
+set rows {}
+foreach clock {core_clk hclk} {
+  lappend rows {*}[input_arcs $clock $inputs]
+}
+foreach load $check_loads {
+  set loads [dict create]
+  foreach bit $outputs {
+    dict set loads $bit $load
+  }
+  set_load -pin_load $load [get_ports $outputs]
+  read_spef $spef
+  lappend rows {*}[output_arcs $outputs $port_clocks $loads]
+}
+
+# Inputs without an arc, with the reason
+set timed [dict create]
+foreach row $rows {
+  dict set timed [lindex $row 1] 1
+}
+foreach bit $bits {
+  lassign $bit kind name
+  if {[dict exists $timed $name] || $kind ne "input"} {
+    continue
+  }
+  if {$name in $clock_ports} {
+    set reason clock
+  } elseif {$name in $constants} {
+    set reason "held by case analysis"
+  } elseif {[llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} {
+    set reason "no load in the netlist"
+  } else {
+    set reason "no path found"
+  }
+  lappend rows [list none $name - - - - $reason]
+}
+
+# write_timing_model gives hclk no clock tree arc, so only the core clock's
+# insertion is compared
+lassign [clock_insertion core_clk] early early_sink late late_sink
+lappend rows [list insertion_early core_clk core_clk - - [format %.4f $early] $early_sink]
+lappend rows [list insertion_late  core_clk core_clk - - [format %.4f $late]  $late_sink]
+
+set figures [open $handoff_dir/checks/arcs_$corner.block.tsv w]
+foreach row $rows {
+  if {[lindex $row 0] eq "none"} {
+    puts $figures [join $row \t]
+    continue
+  }
+  lassign $row kind port clock transition load value far
+  set cell [get_cells -quiet -of_objects [get_pins -quiet $far]]
+  if {[llength $cell] && [get_property $cell ref_name] in $macro_masters} {
+    append far " (SRAM view, estimate)"
+  }
+  puts $figures [join [list $kind $port $clock $transition $load $value $far] \t]
+}
 close $figures
+puts "block arcs: [llength $rows] rows at [llength $check_loads] output loads ([join $check_loads {, }] fF)"
