@@ -35,7 +35,7 @@ endef
 # Views and checks
 # ------------------------------------------------------------------------------
 
-# One OpenROAD or OpenSTA session at a time, each corner's Liberty model in a
+# One OpenROAD or OpenSTA session at a time, each corner's Liberty pair in a
 # session of its own
 handoff: $(HANDOFF_FINAL)
 	@rm -rf $(HANDOFF_DIR)
@@ -48,9 +48,9 @@ handoff: $(HANDOFF_FINAL)
 	$(call handoff_step,write-sdc-shift,env HANDOFF_MODE=shift $(call handoff_openroad,handoff_sdc), \
 	  madoc_pal_shift.sdc)
 	$(call handoff_step,write-lib-SS,env HANDOFF_CORNER=SS $(call handoff_openroad,handoff_liberty), \
-	  madoc_pal_SS.lib)
+	  madoc_pal_SS.lib madoc_pal_SS_early.lib)
 	$(call handoff_step,write-lib-FF,env HANDOFF_CORNER=FF $(call handoff_openroad,handoff_liberty), \
-	  madoc_pal_FF.lib)
+	  madoc_pal_FF.lib madoc_pal_FF_early.lib)
 	$(call handoff_step,check-gds,$(call handoff_python,handoff_layout) gds, \
 	  madoc_pal.gds against the database)
 	$(call handoff_step,check-lef,$(call handoff_python,handoff_layout) lef, \
@@ -64,9 +64,9 @@ handoff: $(HANDOFF_FINAL)
 	$(call handoff_step,check-sdc-shift,env HANDOFF_MODE=shift $(call handoff_sta,handoff_sdc_check), \
 	  madoc_pal_shift.sdc WNS in OpenSTA against the block)
 	$(call handoff_step,check-lib-SS,env HANDOFF_CORNER=SS $(call handoff_sta,handoff_model), \
-	  madoc_pal_SS.lib arcs in OpenSTA against the block)
+	  madoc_pal_SS.lib and madoc_pal_SS_early.lib as a pair in OpenSTA against the block)
 	$(call handoff_step,check-lib-FF,env HANDOFF_CORNER=FF $(call handoff_sta,handoff_model), \
-	  madoc_pal_FF.lib arcs in OpenSTA against the block)
+	  madoc_pal_FF.lib and madoc_pal_FF_early.lib as a pair in OpenSTA against the block)
 	@echo
 	@cat $(HANDOFF_SUMMARY)
 	@failed=$$(grep -cE "^[A-Za-z-]+ +FAIL" $(HANDOFF_SUMMARY)); \
