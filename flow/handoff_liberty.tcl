@@ -103,44 +103,79 @@ set port_clocks [sdc_port_clocks $model_sdc]
 # Block at the table loads
 # ------------------------------------------------------------------------------
 
-# A chip counts the model pin's own capacitance into the load it looks up,
-# so the block is timed at each index less that capacitance. The model is
-# built without derates. The parasitics are read again after every change of
-# load, because OpenSTA keeps the wires reduced for the load they were first
-# timed with (1.3 ps early at 20 fF on res_tdata[0] at SS).
+# Each table is indexed by the total load, which a chip takes as its own load
+# plus the model pin's capacitance (up to 14.7 fF on a scan output without a
+# pin buffer). The block is timed at the driver table's loads and the
+# midpoints between them, and the table's index is those loads plus the pin
+# capacitance. The model is built without derates. The parasitics are read
+# again after every change of load, because OpenSTA keeps the wires reduced
+# for the load they were first timed with (1.3 ps early at 20 fF on
+# res_tdata[0] at SS).
 unset_timing_derate
 clear_port_budgets
 
-set points [llength [dict get $axis [lindex $outputs 0]]]
-set tables [dict create]
-for {set point 0} {$point < $points} {incr point} {
+proc halves {values} {
+  set result {}
+  foreach low [lrange $values 0 end-1] high [lrange $values 1 end] {
+    lappend result $low [expr {($low + $high) / 2.0}]
+  }
+  lappend result [lindex $values end]
+  return $result
+}
+
+set index  [halves [dict get $axis [lindex $outputs 0]]]
+set points [llength $index]
+set steps  [halves $index]
+set timed  [dict create]
+foreach load $steps {
+  set_load -pin_load $load [get_ports $outputs]
+  read_spef $spef
   set loads [dict create]
   foreach bit $outputs {
-    set index [lindex [dict get $axis $bit] $point]
-    dict set loads $bit [expr {max(0.0, $index - [dict get $pin_cap $bit])}]
-    set_load -pin_load [dict get $loads $bit] [get_ports $bit]
+    dict set loads $bit $load
   }
-  read_spef $spef
   foreach row [output_arcs $outputs $port_clocks $loads] {
     lassign $row kind bit clock transition load value
-    dict lappend tables [list $bit $kind cell_$transition] $value
+    dict lappend timed [list $bit $kind cell_$transition] $value
   }
   foreach bit $outputs {
     foreach transition {rise fall} {
-      dict lappend tables [list $bit late ${transition}_transition] [get_property [get_ports $bit] slew_max_$transition]
-      dict lappend tables [list $bit early ${transition}_transition] [get_property [get_ports $bit] slew_min_$transition]
+      dict lappend timed [list $bit late ${transition}_transition] [get_property [get_ports $bit] slew_max_$transition]
+      dict lappend timed [list $bit early ${transition}_transition] [get_property [get_ports $bit] slew_min_$transition]
     }
   }
 }
-foreach bit $outputs {
-  foreach kind {late early} {
-    foreach table {cell_rise cell_fall rise_transition fall_transition} {
-      set count [llength [dict get $tables [list $bit $kind $table]]]
-      if {$count != $points} {
-        error "$bit: $kind $table timed at $count of $points loads"
-      }
+
+# The block's curve bends between indices, so a straight line between two
+# table values can pass on the optimistic side of it (0.004 ps at 10 fF on
+# res_tdata[0] at SS). Both ends of such an interval move by the gap found at
+# its midpoint, up for the late model and down for the early one.
+set tables [dict create]
+dict for {key values} $timed {
+  lassign $key bit kind table
+  if {[llength $values] != [llength $steps]} {
+    error "$bit: $kind $table timed at [llength $values] of [llength $steps] loads"
+  }
+  set sign [expr {$kind eq "late" ? 1.0 : -1.0}]
+  set shift [lrepeat $points 0.0]
+  for {set point 0} {$point + 1 < $points} {incr point} {
+    set low  [lindex $values [expr {2 * $point}]]
+    set mid  [lindex $values [expr {2 * $point + 1}]]
+    set high [lindex $values [expr {2 * $point + 2}]]
+    set gap  [expr {$sign * ($mid - ($low + $high) / 2.0)}]
+    foreach end [list $point [expr {$point + 1}]] {
+      lset shift $end [expr {max([lindex $shift $end], $gap)}]
     }
   }
+  set final {}
+  for {set point 0} {$point < $points} {incr point} {
+    lappend final [expr {[lindex $values [expr {2 * $point}]] + $sign * [lindex $shift $point]}]
+  }
+  dict set tables $key $final
+}
+foreach bit $outputs {
+  set pin_index [lmap load $index {format %.5f [expr {$load + [dict get $pin_cap $bit]}]}]
+  dict set tables [list $bit index] $pin_index
 }
 
 # ------------------------------------------------------------------------------
@@ -161,6 +196,8 @@ proc write_model {file library comment kind lines tables} {
     } elseif {[regexp {^    (pin|bus)\("([^"]+)"\)} $line -> group pin]} {
       set table {}
     } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {$table ne "" && [dict exists $tables [list $pin index]] && [regexp {^(\s*index_1\(")} $line -> head]} {
+      set line "$head[join [dict get $tables [list $pin index]] {, }]\");"
     } elseif {$table ne "" && [dict exists $tables [list $pin $kind $table]] && [regexp {^(\s*values\(")} $line -> head]} {
       set values {}
       foreach value [dict get $tables [list $pin $kind $table]] {
@@ -187,8 +224,9 @@ write_model $early_lib madoc_pal_${corner}_early \
 # Block arcs for the check
 # ------------------------------------------------------------------------------
 
-# Every port bit, at the SDC's loads and at each midpoint of the table, so
-# that the check also sees the interpolation between points
+# Every port bit, at the SDC's loads and at a third of each interval of the
+# driver table, which lies inside an interval of the model's table, so that
+# the check also sees the interpolation between points
 set bits       [netlist_port_bits $handoff_dir/madoc_pal.v]
 set clock_ports [lmap clock [get_clocks *] {get_full_name [get_property $clock sources]}]
 set inputs     {}
@@ -212,9 +250,9 @@ while {[gets $source line] >= 0} {
 close $source
 
 set check_loads [dict values $sdc_loads]
-set index [dict get $axis [lindex $outputs 0]]
-for {set point 1} {$point < $points} {incr point} {
-  lappend check_loads [expr {([lindex $index [expr {$point - 1}]] + [lindex $index $point]) / 2.0}]
+set driver_index [dict get $axis [lindex $outputs 0]]
+foreach low [lrange $driver_index 0 end-1] high [lrange $driver_index 1 end] {
+  lappend check_loads [format %.3f [expr {$low + ($high - $low) / 3.0}]]
 }
 set check_loads [lsort -real -unique $check_loads]
 

@@ -99,6 +99,7 @@ close $target
 # about a port or timing group that one file of the pair lacks, so every
 # warning fails.
 set ::pair [list $late_lib $early_read $wrapper]
+set messages {}
 set status [catch {
   with_output_to_variable messages {
     read_liberty -max [lindex $::pair 0]
@@ -107,7 +108,7 @@ set status [catch {
     link_design madoc_pal_model_top
   }
 } error]
-set warnings [regexp -all -inline -line {^.*(Warning|Error).*$} $messages]
+set warnings [regexp -all -inline -line {^.*(?:Warning|Error).*$} $messages]
 foreach line $warnings {
   puts "note  reader: $line"
 }
@@ -235,7 +236,7 @@ dict for {reason ports} $reasons {
 }
 set stray {}
 foreach key [dict keys $model] {
-  if {[dict exists $untimed [lindex $key 1]]} {
+  if {[dict exists $untimed [lindex $key 1]] && [lindex $key 1] ni $clock_ports} {
     lappend stray [lindex $key 1]
   }
 }
