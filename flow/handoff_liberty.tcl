@@ -123,10 +123,16 @@ proc halves {values} {
   return $result
 }
 
-set index  [halves [dict get $axis [lindex $outputs 0]]]
-set points [llength $index]
-set steps  [halves $index]
-set timed  [dict create]
+# Steps of every output, on its own driver's loads (res_tvalid's driver
+# starts at 2.88 fF and ends at 184.32 fF)
+set steps {}
+foreach bit $outputs {
+  foreach load [halves [halves [dict get $axis $bit]]] {
+    lappend steps [format %.3f $load]
+  }
+}
+set steps [lsort -real -unique $steps]
+set timed [dict create]
 foreach load $steps {
   set_load -pin_load $load [get_ports $outputs]
   read_spef $spef
@@ -136,12 +142,13 @@ foreach load $steps {
   }
   foreach row [output_arcs $outputs $port_clocks $loads] {
     lassign $row kind bit clock transition load value
-    dict lappend timed [list $bit $kind cell_$transition] $value
+    dict set timed [list $bit $kind cell_$transition $load] $value
   }
+  set load [format %.3f $load]
   foreach bit $outputs {
     foreach transition {rise fall} {
-      dict lappend timed [list $bit late ${transition}_transition] [get_property [get_ports $bit] slew_max_$transition]
-      dict lappend timed [list $bit early ${transition}_transition] [get_property [get_ports $bit] slew_min_$transition]
+      dict set timed [list $bit late ${transition}_transition $load] [get_property [get_ports $bit] slew_max_$transition]
+      dict set timed [list $bit early ${transition}_transition $load] [get_property [get_ports $bit] slew_min_$transition]
     }
   }
 }
@@ -151,31 +158,38 @@ foreach load $steps {
 # res_tdata[0] at SS). Both ends of such an interval move by the gap found at
 # its midpoint, up for the late model and down for the early one.
 set tables [dict create]
-dict for {key values} $timed {
-  lassign $key bit kind table
-  if {[llength $values] != [llength $steps]} {
-    error "$bit: $kind $table timed at [llength $values] of [llength $steps] loads"
-  }
-  set sign [expr {$kind eq "late" ? 1.0 : -1.0}]
-  set shift [lrepeat $points 0.0]
-  for {set point 0} {$point + 1 < $points} {incr point} {
-    set low  [lindex $values [expr {2 * $point}]]
-    set mid  [lindex $values [expr {2 * $point + 1}]]
-    set high [lindex $values [expr {2 * $point + 2}]]
-    set gap  [expr {$sign * ($mid - ($low + $high) / 2.0)}]
-    foreach end [list $point [expr {$point + 1}]] {
-      lset shift $end [expr {max([lindex $shift $end], $gap)}]
+foreach bit $outputs {
+  set index [halves [dict get $axis $bit]]
+  set points [llength $index]
+  foreach kind {late early} {
+    foreach table {cell_rise cell_fall rise_transition fall_transition} {
+      set values {}
+      foreach load [halves $index] {
+        set key [list $bit $kind $table [format %.3f $load]]
+        if {![dict exists $timed $key]} {
+          error "$bit: no $kind $table at $load fF"
+        }
+        lappend values [dict get $timed $key]
+      }
+      set sign [expr {$kind eq "late" ? 1.0 : -1.0}]
+      set shift [lrepeat $points 0.0]
+      for {set point 0} {$point + 1 < $points} {incr point} {
+        set low  [lindex $values [expr {2 * $point}]]
+        set mid  [lindex $values [expr {2 * $point + 1}]]
+        set high [lindex $values [expr {2 * $point + 2}]]
+        set gap  [expr {$sign * ($mid - ($low + $high) / 2.0)}]
+        foreach end [list $point [expr {$point + 1}]] {
+          lset shift $end [expr {max([lindex $shift $end], $gap)}]
+        }
+      }
+      set final {}
+      for {set point 0} {$point < $points} {incr point} {
+        lappend final [expr {[lindex $values [expr {2 * $point}]] + $sign * [lindex $shift $point]}]
+      }
+      dict set tables [list $bit $kind $table] $final
     }
   }
-  set final {}
-  for {set point 0} {$point < $points} {incr point} {
-    lappend final [expr {[lindex $values [expr {2 * $point}]] + $sign * [lindex $shift $point]}]
-  }
-  dict set tables $key $final
-}
-foreach bit $outputs {
-  set pin_index [lmap load $index {format %.5f [expr {$load + [dict get $pin_cap $bit]}]}]
-  dict set tables [list $bit index] $pin_index
+  dict set tables [list $bit index] [lmap load $index {format %.5f [expr {$load + [dict get $pin_cap $bit]}]}]
 }
 
 # ------------------------------------------------------------------------------
