@@ -183,7 +183,7 @@ reset value, so software writes them after power-up.
 ========
 
 ``make handoff`` writes every view into ``build/handoff/`` from the final
-database, one OpenROAD session for each corner's timing model, and checks
+database, one OpenROAD session for each corner's timing models, and checks
 each one. The views and their checks are listed below.
 
 .. table::
@@ -205,18 +205,133 @@ each one. The views and their checks are listed below.
    SDC for func and shift   standalone plain commands; OpenSTA with the netlist
                             and SPEF gives the block's own worst slack within
                             0.5 ps
-   Liberty at SS and FF     loads in OpenSTA; sample setup and hold, command
-                            enable, result and AHB clock-to-output, AHB input and
-                            ``core_clk`` insertion agree with the block within
-                            5 ps (within 0.5 ps on R10 at SS and FF; each
-                            output's buffer sits at its pin)
+   Liberty at SS and FF     a late and an early model per corner, read as a
+                            pair; every port bit against the block (section 9.2)
    =======================  =====================================================
 
-The Liberty models are written from constraints without a driving cell, so
-their arcs carry no driver delay. They carry only the latest clock-to-output
-of each output, so a chip's hold check on the outputs is optimistic by up to
-about 26 ps at SS and 14 ps at FF (R10's sample outputs: 25.6 ps and
-14.2 ps). They leave out derates, uncertainty and the 10% derate on
-the SRAMs. The SRAMs are the kit's abstract fakeram macros with a
-typical-only timing view, so every timing and power figure that includes them
+9.1 Timing models
+-----------------
+
+Each corner has two Liberty models of the cell ``madoc_pal``, which a chip
+reads as a pair for its max and min analysis. They are listed below.
+
+.. table::
+
+   ==========================  ======================  ===========  ============================
+   File                        Library                 Analysis     Clock-to-output
+   ==========================  ======================  ===========  ============================
+   ``madoc_pal_SS.lib``        ``madoc_pal_SS``        max (setup)  latest path of each output
+   ``madoc_pal_SS_early.lib``  ``madoc_pal_SS_early``  min (hold)   earliest path of each output
+   ``madoc_pal_FF.lib``        ``madoc_pal_FF``        max (setup)  latest path of each output
+   ``madoc_pal_FF_early.lib``  ``madoc_pal_FF_early``  min (hold)   earliest path of each output
+   ==========================  ======================  ===========  ============================
+
+Both files of a pair have the same pins, timing groups and tables. They
+differ only in the library name and in the clock-to-output and output
+transition tables, so the setup and hold requirements of the inputs and the
+``core_clk`` insertion are the same in both. In OpenSTA a chip reads one
+corner's pair as follows, with its own netlist and SPEF after them:
+
+.. code-block:: tcl
+
+   read_liberty -max madoc_pal_SS.lib
+   read_liberty -min madoc_pal_SS_early.lib
+
+OpenSTA matches the two files by cell and pin name and prints a warning for
+every port or timing group that one of them lacks, so any warning from these
+commands means that the pair is broken. The check reads the pairs exactly
+so, one corner at a time. A chip that times several corners in one session
+reads each pair with the ``-corner`` option of its own corner, which the
+check does not run.
+
+The models must be timed with propagated clocks. With an ideal clock OpenSTA
+takes the macro's clock tree arc out of every arc of the model, as if the
+macro's own tree were ideal too.
+
+The clock-to-output tables are indexed by the total load on the pin, which
+OpenSTA takes as the chip's load plus the pin capacitance written in the
+model (0.14 to 0.18 fF on a pin with its buffer at the pin, up to 14.7 fF on
+a scan output). Each table holds 13 points, the seven loads of the output
+driver's own table (1.44 to 92.16 fF, or 2.88 to 184.32 fF on
+``res_tvalid``) and the midpoints between them, each plus the pin
+capacitance. Every value was timed on the block with its extracted wires at
+that load, with the parasitics read again at each load. The block was also
+timed at the midpoint of every interval of the table. Where the straight
+line between two values passes on the optimistic side of the block, both
+values move by that gap, up in the late model and down in the early one.
+
+The models carry no driver delay, derates, clock uncertainty or port budget,
+and the arcs are timed for an ideal transition at ``core_clk``, ``hclk`` and
+the data inputs. The chip's own transitions at the pins are therefore not
+modeled. The reset inputs carry plain recovery arcs to each clock that their
+synchronizers use, because the block's bounds on them (``core_rst_n`` 1.111 ns
+and ``hresetn`` to the core 2.211 ns, both without clock latency) have no
+Liberty form, and the chip sets its own. ``core_rst_n`` and ``hresetn`` to the
+core have no hold arc, as in the block's constraints. ``test_mode`` and
+``scan_en`` have no arc, being held in functional mode, nor have
+``htrans[0]`` and ``hwdata[31:16]``, which have no load in the netlist.
+``hclk`` has no clock tree arc. The SRAMs are the kit's abstract fakeram
+macros with a typical-only timing view, so every figure that includes them
 is an estimate.
+
+9.2 Check of the timing models
+------------------------------
+
+The check times the block in OpenROAD, with its extracted wires at the
+corner, and each pair of models in OpenSTA inside a wrapper of the block's
+ports, alike on both sides: budgets of 0 against each clock in turn, no
+clock uncertainty and no derates. It covers every port bit of every
+interface, the command inputs included:
+
+- the setup and hold requirement of every input bit, rise and fall, against
+  each clock that captures it;
+- the latest and earliest clock-to-output of every output bit, rise and fall,
+  at 10 fF (the SDC's load) and at a third of each interval of the driver's
+  loads (1.92 to 61.44 fF), which lie between points of the model's table;
+- the earliest and latest ``core_clk`` insertion.
+
+A figure passes when the model is within 0.5 ps of the block and never on the
+optimistic side of it by more than 0.001 ps, the resolution of the
+comparison. The late clock-to-output and the setup and hold requirements of
+the model must be at least the block's, and the early clock-to-output at most
+the block's. A missing file, a warning from the reader, a port bit with
+neither an arc nor a stated reason, an arc on one side only and a line of the
+block's figures that cannot be read all fail.
+
+The figures of the last run (R10 database, hand-off views rewritten by flow
+commit 5344ca9) are listed below, as the model less the block. Every one of
+the 436 port bits was covered: 1,661 arcs (port, clock, kind and transition)
+and 4,301 figures per corner, of which 1,219 are setup and hold
+requirements and 3,080 are clock-to-output figures at seven loads.
+
+.. table::
+
+   ===========================  ==================  ==================
+   Figures                      SS                  FF
+   ===========================  ==================  ==================
+   setup (611), hold (608)      0.000 ps, all pass  0.000 ps, all pass
+   ``core_clk`` insertion       0.000 ps            0.000 ps
+   late clock-to-output         -0.332 to +1.053    -0.331 to +1.048
+   early clock-to-output        -1.113 to +0.278    -1.098 to +0.263
+   late at 10 fF (220)          -0.004 to +0.166    -0.003 to +0.115
+   early at 10 fF (220)         -0.267 to +0.002    -0.159 to +0.002
+   output figures failed        197 of 3,080        196 of 3,080
+   ===========================  ==================  ==================
+
+The check therefore fails at both corners, and the models are not yet fit
+for a chip's sign-off. The pair reads without a warning and the input arcs
+agree exactly. The clock-to-output misses lie between points of the tables,
+worst near 30 fF and 60 fF. There the block's delay does not follow a smooth
+curve (``hrdata[11]`` falling at SS is 0.33 ps above the straight line at
+30.72 fF while the midpoint of that interval is not), so the midpoint gap
+does not bound the error, and moving both ends by it overshoots the 0.5 ps
+tolerance near 60 fF. At 10 fF the worst misses are 0.004 ps optimistic.
+
+The release 1.0 models, read the same way with their late file for both
+analyses, fail the check at both corners: the early file is missing, the
+reader warns that the library is read twice, and all 1,540 late and 1,540
+early figures fail at each corner. Their late clock-to-output is 0.12 to
+55.3 ps below the block at SS (0.38 to 8.5 ps at 10 fF, up to 83.3 ps at FF
+on the scan outputs at 69 fF), because ``write_timing_model`` leaves out the
+wire between the output driver and the pin. Their early clock-to-output is
+up to 132.4 ps above the block at SS and 92.7 ps at FF.
