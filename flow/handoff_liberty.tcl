@@ -100,97 +100,244 @@ set outputs [dict keys [dict filter $direction value output]]
 set port_clocks [sdc_port_clocks $model_sdc]
 
 # ------------------------------------------------------------------------------
-# Block at the table loads
+# Output nets alone
 # ------------------------------------------------------------------------------
 
-# Each table is indexed by the total load, which a chip takes as its own load
-# plus the model pin's capacitance (up to 14.7 fF on a scan output without a
-# pin buffer). The block is timed at the driver table's loads and the
-# midpoints between them, and the table's index is those loads plus the pin
-# capacitance. The model is built without derates. The parasitics are read
-# again after every change of load, because OpenSTA keeps the wires reduced
-# for the load they were first timed with (1.3 ps early at 20 fF on
-# res_tdata[0] at SS).
+# OpenSTA keeps a driver's wires reduced for the load they were first timed
+# with (1.3 ps early at 20 fF on res_tdata[0] at SS), so the parasitics of the
+# output nets must be read again after every change of load. They are copied
+# into a SPEF of their own, which reads in under a second where the whole
+# file takes about 24 s. The copy is checked against the whole file below.
+proc output_net_spef {spef ports file} {
+  set wanted [dict create]
+  foreach port $ports {
+    dict set wanted $port 1
+  }
+  set header {}
+  set names  [dict create]
+  set nets   {}
+  set net    {}
+  set keep   0
+  set section header
+  set source [open $spef]
+  while {[gets $source line] >= 0} {
+    if {$section eq "header"} {
+      if {$line eq "*NAME_MAP"} {
+        set section names
+      } else {
+        lappend header $line
+      }
+      continue
+    }
+    if {$section eq "names"} {
+      if {[regexp {^\*([0-9]+) (\S+)} $line -> id name]} {
+        dict set names $id $name
+        continue
+      }
+      if {![string match {\*D_NET *} $line]} {
+        continue
+      }
+      set section nets
+    }
+    if {[string match {\*D_NET *} $line]} {
+      set net  {}
+      set keep 0
+    }
+    lappend net $line
+    if {[regexp {^\*P (\S+) } $line -> port] && [dict exists $wanted $port]} {
+      set keep 1
+    }
+    if {$line eq "*END" && $keep} {
+      lappend nets {*}$net {}
+    }
+  }
+  close $source
+
+  set used [dict create]
+  foreach line $nets {
+    foreach {- id} [regexp -all -inline {\*([0-9]+)} $line] {
+      dict set used $id 1
+    }
+  }
+  set target [open $file w]
+  puts $target [join $header \n]
+  puts $target "*NAME_MAP"
+  foreach id [lsort -integer [dict keys $used]] {
+    if {[dict exists $names $id]} {
+      puts $target "*$id [dict get $names $id]"
+    }
+  }
+  puts $target ""
+  puts $target [join $nets \n]
+  close $target
+}
+
+set output_spef $handoff_dir/checks/madoc_pal_${corner}_outputs.spef
+output_net_spef $spef $outputs $output_spef
+
+# ------------------------------------------------------------------------------
+# Block against load
+# ------------------------------------------------------------------------------
+
+# The model is built without derates
 unset_timing_derate
 clear_port_budgets
 
-proc halves {values} {
-  set result {}
-  foreach low [lrange $values 0 end-1] high [lrange $values 1 end] {
-    lappend result $low [expr {($low + $high) / 2.0}]
+# Times each output at its own load, given as a dictionary of %.3f loads, and
+# keeps every figure in timed as {bit load {kind table}}
+proc time_outputs {loads} {
+  global output_spef port_clocks timed
+  set bits [dict keys $loads]
+  foreach bit $bits {
+    set_load -pin_load [dict get $loads $bit] [get_ports $bit]
   }
-  lappend result [lindex $values end]
-  return $result
-}
-
-# Steps of every output, on its own driver's loads (res_tvalid's driver
-# starts at 2.88 fF and ends at 184.32 fF)
-set steps {}
-foreach bit $outputs {
-  foreach load [halves [halves [dict get $axis $bit]]] {
-    lappend steps [format %.3f $load]
-  }
-}
-set steps [lsort -real -unique $steps]
-set timed [dict create]
-foreach load $steps {
-  set_load -pin_load $load [get_ports $outputs]
-  read_spef $spef
-  set loads [dict create]
-  foreach bit $outputs {
-    dict set loads $bit $load
-  }
-  foreach row [output_arcs $outputs $port_clocks $loads] {
+  read_spef $output_spef
+  set rows [output_arcs $bits $port_clocks $loads]
+  foreach row $rows {
     lassign $row kind bit clock transition load value
-    dict set timed [list $bit $kind cell_$transition $load] $value
+    dict set timed $bit $load [list $kind cell_$transition] $value
   }
-  set load [format %.3f $load]
-  foreach bit $outputs {
+  foreach bit $bits {
+    set load [dict get $loads $bit]
     foreach transition {rise fall} {
-      dict set timed [list $bit late ${transition}_transition $load] [get_property [get_ports $bit] slew_max_$transition]
-      dict set timed [list $bit early ${transition}_transition $load] [get_property [get_ports $bit] slew_min_$transition]
+      dict set timed $bit $load [list late ${transition}_transition] [get_property [get_ports $bit] slew_max_$transition]
+      dict set timed $bit $load [list early ${transition}_transition] [get_property [get_ports $bit] slew_min_$transition]
     }
   }
+  return $rows
 }
 
-# The block's curve bends between indices, so a straight line between two
-# table values can pass on the optimistic side of it (0.004 ps at 10 fF on
-# res_tdata[0] at SS). Both ends of such an interval move by the gap found at
-# its midpoint, up for the late model and down for the early one.
-set tables [dict create]
+proc figure {bit load kind table} {
+  global timed
+  if {![dict exists $timed $bit $load [list $kind $table]]} {
+    error "$bit: no $kind $table at $load fF"
+  }
+  return [dict get $timed $bit $load [list $kind $table]]
+}
+
+set timed [dict create]
+set tables_of {cell_rise cell_fall rise_transition fall_transition}
+
+# Each driver's own loads
+set pending [dict create]
 foreach bit $outputs {
-  set index [halves [dict get $axis $bit]]
-  set points [llength $index]
-  foreach kind {late early} {
-    foreach table {cell_rise cell_fall rise_transition fall_transition} {
-      set values {}
-      foreach load [halves $index] {
-        set key [list $bit $kind $table [format %.3f $load]]
-        if {![dict exists $timed $key]} {
-          error "$bit: no $kind $table at $load fF"
-        }
-        lappend values [dict get $timed $key]
+  set driver_index [lmap load [dict get $axis $bit] {format %.3f $load}]
+  dict set axis $bit $driver_index
+  dict set pending $bit [lmap low [lrange $driver_index 0 end-1] high [lrange $driver_index 1 end] {list $low $high}]
+}
+set longest [tcl::mathfunc::max {*}[lmap bit $outputs {llength [dict get $axis $bit]}]]
+for {set point 0} {$point < $longest} {incr point} {
+  set loads [dict create]
+  foreach bit $outputs {
+    if {$point < [llength [dict get $axis $bit]]} {
+      dict set loads $bit [lindex [dict get $axis $bit] $point]
+    }
+  }
+  time_outputs $loads
+}
+
+# The block's delay against load is not smooth. It steps by up to 1.6 ps
+# within 1 fF (hresp at 31.5 fF, res_tdata[0] near 50 fF at SS) and jitters
+# by 0.4 ps on the scan outputs. Each interval is therefore halved, per
+# output, until the delay at its midpoint lies within 0.1 ps of the straight
+# line between its ends, or it is narrower than 0.04 fF. Every output probes
+# one midpoint per pass.
+set straight  0.1
+set narrowest 0.04
+set accepted  [dict create]
+set probes    0
+set passes    0
+while {1} {
+  set loads [dict create]
+  dict for {bit intervals} $pending {
+    if {[llength $intervals]} {
+      lassign [lindex $intervals 0] low high
+      dict set loads $bit [format %.3f [expr {($low + $high) / 2.0}]]
+    }
+  }
+  if {![dict size $loads]} {
+    break
+  }
+  time_outputs $loads
+  incr passes
+  incr probes [dict size $loads]
+
+  dict for {bit middle} $loads {
+    set intervals [dict get $pending $bit]
+    lassign [lindex $intervals 0] low high
+    set intervals [lrange $intervals 1 end]
+    set fraction [expr {($middle - $low) / ($high - $low)}]
+    set worst 0.0
+    foreach kind {late early} {
+      foreach table {cell_rise cell_fall} {
+        set low_value  [figure $bit $low $kind $table]
+        set high_value [figure $bit $high $kind $table]
+        set line [expr {$low_value + $fraction * ($high_value - $low_value)}]
+        set worst [expr {max($worst, abs([figure $bit $middle $kind $table] - $line))}]
       }
-      set sign [expr {$kind eq "late" ? 1.0 : -1.0}]
-      set shift [lrepeat $points 0.0]
-      for {set point 0} {$point + 1 < $points} {incr point} {
-        set low  [lindex $values [expr {2 * $point}]]
-        set mid  [lindex $values [expr {2 * $point + 1}]]
-        set high [lindex $values [expr {2 * $point + 2}]]
-        set gap  [expr {$sign * ($mid - ($low + $high) / 2.0)}]
+    }
+    if {$worst <= $straight || $high - $low < $narrowest} {
+      dict lappend accepted $bit [list $low $high $middle]
+    } else {
+      set intervals [linsert $intervals 0 [list $low $middle] [list $middle $high]]
+    }
+    dict set pending $bit $intervals
+  }
+}
+puts "block against load: $probes midpoints in $passes passes"
+
+# ------------------------------------------------------------------------------
+# Tables
+# ------------------------------------------------------------------------------
+
+# The table holds the block's own value at the ends of every accepted
+# interval. An interval with a single kink or step strays from its line by
+# at most twice the gap at its midpoint, so the line moves by that much, up
+# for the late model and down for the early one. An index point takes the
+# larger shift of the two intervals beside it.
+set tables  [dict create]
+set largest [dict create late 0.0 early 0.0]
+set points  {}
+foreach bit $outputs {
+  set intervals [lsort -real -index 0 [dict get $accepted $bit]]
+  set index [list [lindex $intervals 0 0]]
+  foreach interval $intervals {
+    lappend index [lindex $interval 1]
+  }
+  lappend points [llength $index]
+  foreach kind {late early} {
+    set sign [expr {$kind eq "late" ? 1.0 : -1.0}]
+    foreach table $tables_of {
+      set values [lmap load $index {figure $bit $load $kind $table}]
+      set shift  [lrepeat [llength $index] 0.0]
+      set point  0
+      foreach interval $intervals {
+        lassign $interval low high middle
+        set low_value  [lindex $values $point]
+        set high_value [lindex $values [expr {$point + 1}]]
+        set line [expr {$low_value + ($middle - $low) / ($high - $low) * ($high_value - $low_value)}]
+        set gap  [expr {2.0 * abs([figure $bit $middle $kind $table] - $line)}]
         foreach end [list $point [expr {$point + 1}]] {
           lset shift $end [expr {max([lindex $shift $end], $gap)}]
         }
+        if {[string match cell_* $table] && $gap > [dict get $largest $kind]} {
+          dict set largest $kind $gap
+          dict set largest ${kind}_at "$bit $table $low to $high fF"
+        }
+        incr point
       }
-      set final {}
-      for {set point 0} {$point < $points} {incr point} {
-        lappend final [expr {[lindex $values [expr {2 * $point}]] + $sign * [lindex $shift $point]}]
-      }
-      dict set tables [list $bit $kind $table] $final
+      dict set tables [list $bit $kind $table] [lmap value $values end $shift {expr {$value + $sign * $end}}]
     }
   }
+  # A chip looks the table up at its own load plus the pin capacitance
+  # (up to 14.7 fF on a scan output without a pin buffer)
   dict set tables [list $bit index] [lmap load $index {format %.5f [expr {$load + [dict get $pin_cap $bit]}]}]
 }
+foreach kind {late early} {
+  puts [format "%s clock-to-output: largest shift %.4f ps (%s)" $kind [dict get $largest $kind] \
+    [expr {[dict exists $largest ${kind}_at] ? [dict get $largest ${kind}_at] : "none"}]]
+}
+puts "tables: [tcl::mathfunc::min {*}$points] to [tcl::mathfunc::max {*}$points] points per output"
 
 # ------------------------------------------------------------------------------
 # Late and early models
@@ -238,19 +385,9 @@ write_model $early_lib madoc_pal_${corner}_early \
 # Block arcs for the check
 # ------------------------------------------------------------------------------
 
-# Every port bit, at the SDC's loads and at a third of each interval of the
-# driver table, which lies inside an interval of the model's table, so that
-# the check also sees the interpolation between points
-set bits       [netlist_port_bits $handoff_dir/madoc_pal.v]
-set clock_ports [lmap clock [get_clocks *] {get_full_name [get_property $clock sources]}]
-set inputs     {}
-foreach bit $bits {
-  lassign $bit kind name
-  if {$kind eq "input" && $name ni $clock_ports} {
-    lappend inputs $name
-  }
-}
-
+# Every port bit. The outputs are timed at the SDC's loads and at a sixth,
+# third, two thirds and five sixths of every interval of each driver's table,
+# loads fixed in advance and never chosen by the halving above.
 set constants {}
 set sdc_loads [dict create]
 set source [open $model_sdc]
@@ -263,12 +400,26 @@ while {[gets $source line] >= 0} {
 }
 close $source
 
-set check_loads [dict values $sdc_loads]
-set driver_index [dict get $axis [lindex $outputs 0]]
-foreach low [lrange $driver_index 0 end-1] high [lrange $driver_index 1 end] {
-  lappend check_loads [format %.3f [expr {$low + ($high - $low) / 3.0}]]
+set check_loads [lmap load [dict values $sdc_loads] {format %.3f $load}]
+foreach bit $outputs {
+  set driver_index [dict get $axis $bit]
+  foreach low [lrange $driver_index 0 end-1] high [lrange $driver_index 1 end] {
+    foreach sixths {1 2 4 5} {
+      lappend check_loads [format %.3f [expr {$low + $sixths * ($high - $low) / 6.0}]]
+    }
+  }
 }
 set check_loads [lsort -real -unique $check_loads]
+
+set bits        [netlist_port_bits $handoff_dir/madoc_pal.v]
+set clock_ports [lmap clock [get_clocks *] {get_full_name [get_property $clock sources]}]
+set inputs      {}
+foreach bit $bits {
+  lassign $bit kind name
+  if {$kind eq "input" && $name ni $clock_ports} {
+    lappend inputs $name
+  }
+}
 
 set rows {}
 foreach clock {core_clk hclk} {
@@ -279,10 +430,26 @@ foreach load $check_loads {
   foreach bit $outputs {
     dict set loads $bit $load
   }
-  set_load -pin_load $load [get_ports $outputs]
-  read_spef $spef
-  lappend rows {*}[output_arcs $outputs $port_clocks $loads]
+  set output_rows [time_outputs $loads]
+  lappend rows {*}$output_rows
 }
+
+# Output nets against the whole file, at the last load
+read_spef $spef
+set worst 0.0
+set worst_arc none
+foreach row [output_arcs $outputs $port_clocks $loads] {
+  lassign $row kind bit clock transition - value
+  set difference [expr {abs($value - [figure $bit $load $kind cell_$transition])}]
+  if {$difference > $worst} {
+    set worst $difference
+    set worst_arc "$kind $bit $transition"
+  }
+}
+if {$worst > 0.001} {
+  error "output net SPEF differs from the whole SPEF by $worst ps ($worst_arc at $load fF)"
+}
+puts "output net SPEF against the whole SPEF at $load fF: within [format %.4f $worst] ps"
 
 # Inputs without an arc, with the reason
 set timed [dict create]
@@ -326,4 +493,4 @@ foreach row $rows {
   puts $figures [join [list $kind $port $clock $transition $load $value $far] \t]
 }
 close $figures
-puts "block arcs: [llength $rows] rows at [llength $check_loads] output loads ([join $check_loads {, }] fF)"
+puts "block arcs: [llength $rows] rows, outputs at [llength $check_loads] loads ([join $check_loads {, }] fF)"
