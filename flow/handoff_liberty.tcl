@@ -223,7 +223,7 @@ set pending [dict create]
 foreach bit $outputs {
   set driver_index [lmap load [dict get $axis $bit] {format %.3f $load}]
   dict set axis $bit $driver_index
-  dict set pending $bit [lmap low [lrange $driver_index 0 end-1] high [lrange $driver_index 1 end] {list $low $high}]
+  dict set pending $bit [lmap low [lrange $driver_index 0 end-1] high [lrange $driver_index 1 end] {list $low $high 1e9}]
 }
 set longest [tcl::mathfunc::max {*}[lmap bit $outputs {llength [dict get $axis $bit]}]]
 for {set point 0} {$point < $longest} {incr point} {
@@ -241,26 +241,35 @@ for {set point 0} {$point < $longest} {incr point} {
 # by 0.4 ps on the scan outputs. Each interval is therefore halved, per
 # output, until the delay at its midpoint lies within 0.1 ps of the straight
 # line between its ends, or it is narrower than 0.04 fF. Every output probes
-# one midpoint per pass.
+# one midpoint per pass, the interval with the largest gap first. A pass
+# costs a full timing update (about 6 s), so the halving stops after 100
+# passes and the intervals still open are taken as they are.
 set straight  0.1
 set narrowest 0.04
+set budget    100
 set accepted  [dict create]
 set probes    0
 set passes    0
+set cut_short 0
 while {1} {
   set loads [dict create]
   dict for {bit intervals} $pending {
     if {[llength $intervals]} {
+      set intervals [lsort -real -decreasing -index 2 $intervals]
+      dict set pending $bit $intervals
       lassign [lindex $intervals 0] low high
       dict set loads $bit [format %.3f [expr {($low + $high) / 2.0}]]
     }
   }
-  if {![dict size $loads]} {
+  if {![dict size $loads] || $passes >= $budget} {
     break
   }
   time_outputs $loads
   incr passes
   incr probes [dict size $loads]
+  if {$passes % 10 == 0} {
+    puts "pass $passes: [dict size $loads] outputs open"
+  }
 
   dict for {bit middle} $loads {
     set intervals [dict get $pending $bit]
@@ -279,12 +288,22 @@ while {1} {
     if {$worst <= $straight || $high - $low < $narrowest} {
       dict lappend accepted $bit [list $low $high $middle]
     } else {
-      set intervals [linsert $intervals 0 [list $low $middle] [list $middle $high]]
+      lappend intervals [list $low $middle $worst] [list $middle $high $worst]
     }
     dict set pending $bit $intervals
   }
 }
-puts "block against load: $probes midpoints in $passes passes"
+
+# An interval left open moves by twice the gap of the interval it was cut
+# from, which bounds a single step inside it
+dict for {bit intervals} $pending {
+  foreach interval $intervals {
+    lassign $interval low high gap
+    incr cut_short
+    dict lappend accepted $bit [list $low $high {} [expr {min($gap, 10.0)}]]
+  }
+}
+puts "block against load: $probes midpoints in $passes passes, $cut_short intervals left open"
 
 # ------------------------------------------------------------------------------
 # Tables
@@ -312,11 +331,15 @@ foreach bit $outputs {
       set shift  [lrepeat [llength $index] 0.0]
       set point  0
       foreach interval $intervals {
-        lassign $interval low high middle
+        lassign $interval low high middle parent
         set low_value  [lindex $values $point]
         set high_value [lindex $values [expr {$point + 1}]]
-        set line [expr {$low_value + ($middle - $low) / ($high - $low) * ($high_value - $low_value)}]
-        set gap  [expr {2.0 * abs([figure $bit $middle $kind $table] - $line)}]
+        if {$middle eq ""} {
+          set gap [expr {2.0 * $parent}]
+        } else {
+          set line [expr {$low_value + ($middle - $low) / ($high - $low) * ($high_value - $low_value)}]
+          set gap  [expr {2.0 * abs([figure $bit $middle $kind $table] - $line)}]
+        }
         foreach end [list $point [expr {$point + 1}]] {
           lset shift $end [expr {max([lindex $shift $end], $gap)}]
         }
