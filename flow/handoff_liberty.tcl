@@ -218,20 +218,24 @@ proc figure {bit load kind table} {
 set timed [dict create]
 set tables_of {cell_rise cell_fall rise_transition fall_transition}
 
-# Each driver's own loads
+# Every driver's loads, on every output, so that no table is extrapolated
+# inside the range of another (res_tvalid's driver runs from 2.88 to
+# 184.32 fF, the others from 1.44 to 92.16 fF)
+set driver_loads {}
+foreach bit $outputs {
+  foreach load [dict get $axis $bit] {
+    lappend driver_loads [format %.3f $load]
+  }
+}
+set driver_loads [lsort -real -unique $driver_loads]
 set pending [dict create]
 foreach bit $outputs {
-  set driver_index [lmap load [dict get $axis $bit] {format %.3f $load}]
-  dict set axis $bit $driver_index
-  dict set pending $bit [lmap low [lrange $driver_index 0 end-1] high [lrange $driver_index 1 end] {list $low $high 1e9}]
+  dict set pending $bit [lmap low [lrange $driver_loads 0 end-1] high [lrange $driver_loads 1 end] {list $low $high 1e9}]
 }
-set longest [tcl::mathfunc::max {*}[lmap bit $outputs {llength [dict get $axis $bit]}]]
-for {set point 0} {$point < $longest} {incr point} {
+foreach load $driver_loads {
   set loads [dict create]
   foreach bit $outputs {
-    if {$point < [llength [dict get $axis $bit]]} {
-      dict set loads $bit [lindex [dict get $axis $bit] $point]
-    }
+    dict set loads $bit $load
   }
   time_outputs $loads
 }
@@ -311,9 +315,14 @@ puts "block against load: $probes midpoints in $passes passes, $cut_short interv
 
 # The table holds the block's own value at the ends of every accepted
 # interval. An interval with a single kink or step strays from its line by
-# at most twice the gap at its midpoint, so the line moves by that much, up
-# for the late model and down for the early one. An index point takes the
-# larger shift of the two intervals beside it.
+# at most twice the gap at its midpoint, so its line moves by that much and
+# 0.1 ps more, up for the late model and down for the early one. The extra
+# 0.1 ps covers a kink and a bend of opposite sign in one interval
+# (res_tdata[27] early at 10 fF, 0.02 ps). An index point takes the larger
+# move of the two intervals beside it. Where its neighbour moves less, a
+# point 0.02 fF inside the neighbour carries the neighbour's own line, so
+# that the move across a step stays within that distance of it.
+set floor   0.1
 set tables  [dict create]
 set largest [dict create late 0.0 early 0.0]
 set points  {}
@@ -323,38 +332,67 @@ foreach bit $outputs {
   foreach interval $intervals {
     lappend index [lindex $interval 1]
   }
-  lappend points [llength $index]
   foreach kind {late early} {
     set sign [expr {$kind eq "late" ? 1.0 : -1.0}]
     foreach table $tables_of {
       set values [lmap load $index {figure $bit $load $kind $table}]
-      set shift  [lrepeat [llength $index] 0.0]
-      set point  0
+      set own {}
+      set point 0
       foreach interval $intervals {
         lassign $interval low high middle parent
         set low_value  [lindex $values $point]
         set high_value [lindex $values [expr {$point + 1}]]
         if {$middle eq ""} {
-          set gap [expr {2.0 * $parent}]
+          set gap [expr {2.0 * $parent + $floor}]
         } else {
           set line [expr {$low_value + ($middle - $low) / ($high - $low) * ($high_value - $low_value)}]
-          set gap  [expr {2.0 * abs([figure $bit $middle $kind $table] - $line)}]
+          set gap  [expr {2.0 * abs([figure $bit $middle $kind $table] - $line) + $floor}]
         }
-        foreach end [list $point [expr {$point + 1}]] {
-          lset shift $end [expr {max([lindex $shift $end], $gap)}]
-        }
+        lappend own $gap
         if {[string match cell_* $table] && $gap > [dict get $largest $kind]} {
           dict set largest $kind $gap
           dict set largest ${kind}_at "$bit $table $low to $high fF"
         }
         incr point
       }
-      dict set tables [list $bit $kind $table] [lmap value $values end $shift {expr {$value + $sign * $end}}]
+
+      set table_loads  {}
+      set table_values {}
+      set last [expr {[llength $index] - 1}]
+      for {set point 0} {$point <= $last} {incr point} {
+        set load  [lindex $index $point]
+        set left  [expr {$point > 0 ? [lindex $own [expr {$point - 1}]] : 0.0}]
+        set right [expr {$point < $last ? [lindex $own $point] : 0.0}]
+        set shift [expr {max($left, $right)}]
+        if {$point > 0 && $left < $shift} {
+          set low  [lindex $index [expr {$point - 1}]]
+          set step [expr {min(0.02, ($load - $low) / 4.0)}]
+          set near [expr {$load - $step}]
+          set low_value [lindex $values [expr {$point - 1}]]
+          set line [expr {$low_value + ($near - $low) / ($load - $low) * ([lindex $values $point] - $low_value)}]
+          lappend table_loads $near
+          lappend table_values [expr {$line + $sign * $left}]
+        }
+        lappend table_loads $load
+        lappend table_values [expr {[lindex $values $point] + $sign * $shift}]
+        if {$point < $last && $right < $shift} {
+          set high [lindex $index [expr {$point + 1}]]
+          set step [expr {min(0.02, ($high - $load) / 4.0)}]
+          set near [expr {$load + $step}]
+          set high_value [lindex $values [expr {$point + 1}]]
+          set line [expr {[lindex $values $point] + ($near - $load) / ($high - $load) * ($high_value - [lindex $values $point])}]
+          lappend table_loads $near
+          lappend table_values [expr {$line + $sign * $right}]
+        }
+      }
+      lappend points [llength $table_loads]
+      dict set tables [list $bit $kind $table] $table_values
+      # A chip looks the table up at its own load plus the pin capacitance
+      # (up to 14.7 fF on a scan output without a pin buffer)
+      dict set tables [list $bit $kind $table index] \
+        [lmap load $table_loads {format %.5f [expr {$load + [dict get $pin_cap $bit]}]}]
     }
   }
-  # A chip looks the table up at its own load plus the pin capacitance
-  # (up to 14.7 fF on a scan output without a pin buffer)
-  dict set tables [list $bit index] [lmap load $index {format %.5f [expr {$load + [dict get $pin_cap $bit]}]}]
 }
 foreach kind {late early} {
   puts [format "%s clock-to-output: largest shift %.4f ps (%s)" $kind [dict get $largest $kind] \
@@ -380,8 +418,8 @@ proc write_model {file library comment kind lines tables} {
     } elseif {[regexp {^    (pin|bus)\("([^"]+)"\)} $line -> group pin]} {
       set table {}
     } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
-    } elseif {$table ne "" && [dict exists $tables [list $pin index]] && [regexp {^(\s*index_1\(")} $line -> head]} {
-      set line "$head[join [dict get $tables [list $pin index]] {, }]\");"
+    } elseif {$table ne "" && [dict exists $tables [list $pin $kind $table index]] && [regexp {^(\s*index_1\(")} $line -> head]} {
+      set line "$head[join [dict get $tables [list $pin $kind $table index]] {, }]\");"
     } elseif {$table ne "" && [dict exists $tables [list $pin $kind $table]] && [regexp {^(\s*values\(")} $line -> head]} {
       set values {}
       foreach value [dict get $tables [list $pin $kind $table]] {
