@@ -248,17 +248,37 @@ The models must be timed with propagated clocks. With an ideal clock OpenSTA
 takes the macro's clock tree arc out of every arc of the model, as if the
 macro's own tree were ideal too.
 
-The clock-to-output tables are indexed by the total load on the pin, which
-OpenSTA takes as the chip's load plus the pin capacitance written in the
-model (0.14 to 0.18 fF on a pin with its buffer at the pin, up to 14.7 fF on
-a scan output). Each table holds 13 points, the seven loads of the output
-driver's own table (1.44 to 92.16 fF, or 2.88 to 184.32 fF on
-``res_tvalid``) and the midpoints between them, each plus the pin
-capacitance. Every value was timed on the block with its extracted wires at
-that load, with the parasitics read again at each load. The block was also
-timed at the midpoint of every interval of the table. Where the straight
-line between two values passes on the optimistic side of the block, both
-values move by that gap, up in the late model and down in the early one.
+The clock-to-output and output transition tables are indexed by the total
+load on the pin, which OpenSTA takes as the chip's load plus the pin
+capacitance written in the model (0.14 to 0.18 fF on a pin with its buffer
+at the pin, up to 14.7 fF on a scan output). Every table value is the
+block's own, timed with its extracted wires and with the output nets'
+parasitics read again at that load.
+
+Each table has an index of its own, because the block's delay against load
+is not smooth. OpenSTA's figure for an output steps by up to 2.4 ps within
+0.03 fF (``res_tdata[7]`` falling near 53.6 fF at SS and FF, ``hresp`` by
+1.2 ps near 31.5 fF). On the scan outputs it jitters by up to 0.4 ps and
+steps by up to 5.3 ps (``scan_out[0]`` falling near 121.4 fF at SS).
+Every index starts from the loads of all the output drivers' tables
+(1.44 to 184.32 fF), so that no output is extrapolated inside that range.
+Each interval is halved until the block's delay at its midpoint lies within
+0.1 ps of the straight line between its ends, or until it is narrower than
+0.04 fF. An interval that holds one kink or step strays from that line by at
+most twice its midpoint gap, so its line moves by twice the gap and 0.1 ps
+more, up in the late model and down in the early one. The extra 0.1 ps
+covers a kink and a bend of opposite sign in one interval, which the
+midpoint does not see (0.02 ps on ``res_tdata[27]`` near 10 fF). An index
+point takes the larger move of the two intervals beside it, and a point
+0.02 fF inside the neighbour that moves less carries that neighbour's own
+line. Every timing pass costs a full timing update of about 8 s, so the
+halving stops after 100 passes. An interval still open then moves by twice
+the gap of the interval it was cut from, and 0.1 ps.
+
+A Liberty table is continuous, while the block's delay is not. Around a
+step larger than 0.5 ps, the model is therefore pessimistic by up to the
+step, over the interval that brackets it (at most 0.04 fF wide where the
+halving finished) and 0.02 fF beyond it on either side.
 
 The models carry no driver delay, derates, clock uncertainty or port budget,
 and the arcs are timed for an ideal transition at ``core_clk``, ``hclk`` and
@@ -286,9 +306,14 @@ interface, the command inputs included:
 - the setup and hold requirement of every input bit, rise and fall, against
   each clock that captures it;
 - the latest and earliest clock-to-output of every output bit, rise and fall,
-  at 10 fF (the SDC's load) and at a third of each interval of the driver's
-  loads (1.92 to 61.44 fF), which lie between points of the model's table;
+  at 10 fF (the SDC's load) and at a sixth, a third, two thirds and five
+  sixths of every interval of the drivers' loads (29 loads from 1.68 to
+  168.96 fF);
 - the earliest and latest ``core_clk`` insertion.
+
+The output loads are fixed in advance. The writer's halving places index
+points only at binary fractions of its intervals, so none of the check's
+loads is an index point, and every one of them tests the interpolation.
 
 A figure passes when the model is within 0.5 ps of the block and never on the
 optimistic side of it by more than 0.001 ps, the resolution of the
@@ -299,33 +324,61 @@ neither an arc nor a stated reason, an arc on one side only and a line of the
 block's figures that cannot be read all fail.
 
 The figures of the last run (R10 database, hand-off views rewritten by flow
-commit 5344ca9) are listed below, as the model less the block. Every one of
+commit a5972e1) are listed below, as the model less the block. Every one of
 the 436 port bits was covered: 1,661 arcs (port, clock, kind and transition)
-and 4,301 figures per corner, of which 1,219 are setup and hold
-requirements and 3,080 are clock-to-output figures at seven loads.
+and 13,981 figures per corner, of which 1,219 are setup and hold
+requirements and 12,760 are clock-to-output figures at 29 loads. The
+previous run (flow commit 5344ca9, seven loads) is shown for comparison.
 
 .. table::
 
-   ===========================  ==================  ==================
-   Figures                      SS                  FF
-   ===========================  ==================  ==================
-   setup (611), hold (608)      0.000 ps, all pass  0.000 ps, all pass
-   ``core_clk`` insertion       0.000 ps            0.000 ps
-   late clock-to-output         -0.332 to +1.053    -0.331 to +1.048
-   early clock-to-output        -1.113 to +0.278    -1.098 to +0.263
-   late at 10 fF (220)          -0.004 to +0.166    -0.003 to +0.115
-   early at 10 fF (220)         -0.267 to +0.002    -0.159 to +0.002
-   output figures failed        197 of 3,080        196 of 3,080
-   ===========================  ==================  ==================
+   ===========================  ================  ================  ================  ================
+   Figures                      SS                FF                SS, 5344ca9       FF, 5344ca9
+   ===========================  ================  ================  ================  ================
+   setup (611), hold (608)      0.000 ps          0.000 ps          0.000 ps          0.000 ps
+   ``core_clk`` insertion       0.000 ps          0.000 ps          0.000 ps          0.000 ps
+   late, other outputs          +0.095 to +0.220  +0.082 to +0.184  -0.332 to +1.053  -0.331 to +1.048
+   early, other outputs         -0.226 to -0.069  -0.228 to -0.094  -1.113 to +0.278  -1.098 to +0.263
+   late, ``scan_out``           -0.330 to +3.725  +0.057 to +1.722  (in the above)    (in the above)
+   early, ``scan_out``          -2.181 to +2.867  -1.701 to +0.178  (in the above)    (in the above)
+   late at 10 fF (220)          +0.095 to +0.629  +0.095 to +0.256  -0.004 to +0.166  -0.003 to +0.115
+   early at 10 fF (220)         -0.570 to -0.071  -0.322 to -0.097  -0.267 to +0.002  -0.159 to +0.002
+   output figures failed        137 of 12,760     46 of 12,760      197 of 3,080      196 of 3,080
+   of them optimistic           18                3                 not counted       not counted
+   ===========================  ================  ================  ================  ================
 
-The check therefore fails at both corners, and the models are not yet fit
-for a chip's sign-off. The pair reads without a warning and the input arcs
-agree exactly. The clock-to-output misses lie between points of the tables,
-worst near 30 fF and 60 fF. There the block's delay does not follow a smooth
-curve (``hrdata[11]`` falling at SS is 0.33 ps above the straight line at
-30.72 fF while the midpoint of that interval is not), so the midpoint gap
-does not bound the error, and moving both ends by it overshoots the 0.5 ps
-tolerance near 60 fF. At 10 fF the worst misses are 0.004 ps optimistic.
+The check therefore still fails at both corners, and the models are not yet
+fit for a chip's sign-off. The pair reads without a warning, and the input
+arcs and the insertion agree exactly. Every output other than the eight
+``scan_out`` bits passes at every load, at both corners. Every failure is
+on a ``scan_out`` bit (928 figures per corner), whose delay jitters and
+steps as section 9.1 describes. The halving ran out of its 100 passes with
+five outputs still open at SS (113 intervals) and three at FF (47
+intervals). Where several jumps lie in one interval, neither the bound for
+an open interval nor the single-step bound holds. Which of the failing
+figures lie in open intervals has not been read out. The worst optimistic
+figures are these:
+
+.. code-block:: text
+
+   early  scan_out[5]  rise  153.600 fF  model - block  +2.867 ps  (SS)
+   early  scan_out[5]  rise  107.520 fF                 +2.048 ps  (SS)
+   late   scan_out[1]  fall  168.960 fF                 -0.330 ps  (SS)
+   early  scan_out[7]  fall   84.480 fF                 +0.178 ps  (FF)
+
+The writer took 1,299 s at SS and 1,337 s at FF, run side by side with four
+threads each. Each compares its output-net SPEF with the whole file at
+168.96 fF and finds no difference.
+
+The check does not cover the following, and no figure above rests on them:
+
+- every load other than the check's 29, where the model rests on the
+  writer's bound alone (the halving's own midpoints are not compared);
+- loads below 1.44 fF and above 184.32 fF, where OpenSTA extrapolates the
+  first or last interval;
+- the output transition tables, which are built the same way but never
+  compared;
+- a chip session that reads several corners with ``-corner``.
 
 The release 1.0 models, read the same way with their late file for both
 analyses, fail the check at both corners: the early file is missing, the
