@@ -510,9 +510,10 @@ The block clock gate of section 7.1 is kept as one cell (a trunk gate), left
 where placement put it beside the logic of its enable, and the tree below it
 is built like a root's: when it closes, every buffer below it stops.
 Above it, ``core_clk`` has a short tree of its own to the trunk gate and to the
-few free registers. The buffers between the clock pin and the trunk gate are
-set on the line from the pin to the gate, the first beside the pin. No clock
-pin is ever moved across the trunk gate.
+few free registers. One BUFx24 beside the clock pin drives the 96 um to the
+trunk gate. A second buffer on that line, as the tree builder placed it, cost
+every sink below the gate 27.9 ps at SS (run R10). No clock pin is ever moved
+across the trunk gate.
 
 Each unit clock gate of the RTL is cloned after placement, one clone for each
 compact group of at most 24 of its registers within 36 um, and each clone is
@@ -524,11 +525,21 @@ at TT against 60 ps (run R9). The tree below the trunk gate is built
 down to these clones, so every clone is a leaf driver with no buffer below it,
 the same as the tree's own leaf buffers. The tree builder groups the clones
 four to a leaf buffer; larger groups (ten within 45 um, run R6) came out
-later on extraction. Leaves that land more than 20 ps from
-the median register are moved to other taps below the same gate. Leaves, and
+later on extraction. The tree's bottom level reaches the leaf buffers at the
+die's edges over long nets (up to 159 um and 47.5 ps of wire at SS in run
+R10), which made every sink over 350 ps. A leaf buffer whose latest register
+lands more than 20 ps after the median therefore hangs on a branch of its
+own from an earlier tap: a buffer beside the tap and repeaters at most 60 um
+apart on the line to the leaf, with at most two branches on one tap. The tap
+is chosen by a predicted arrival of 22 ps for each branch buffer, and a leaf
+that is still late is branched again with the error of that prediction.
+Leaves that land more than 20 ps from
+the median register are moved to other taps below the same gate, and late
+leaves are branched once more after that. Leaves, and
 free registers, that still land more than 20 ps early get SLVT delay buffers
 ahead of their leaf driver, so that no delay buffer drives a register and the
-delay tracks the SLVT tree across corners. The tree is balanced on M7's wire
+delay tracks the SLVT tree across corners. A delay stage that would land its
+leaf more than 20 ps after the median is taken back. The tree is balanced on M7's wire
 figures, which came closest to the extracted tree of run R4. A free leaf whose
 registers spread wider than 40 um (width plus height) gets one driver for each
 part, on the same parent, so that its far registers keep their clock slew.
@@ -536,7 +547,8 @@ Each SRAM's
 clock gate is fed by a branch of its own from the root buffer below the trunk
 gate, timed to land 20 ps ahead of the median register, which gives the SRAM
 inputs part of their 50 ps hold. The limits are 350 ps of insertion and 80 ps
-of skew over every sink, SRAMs included, at SS and FF.
+of skew over every sink, SRAMs included, at SS and FF. The final clock report
+judges them on the extracted database and fails on a miss, naming the sink.
 
 9. Power
 ========

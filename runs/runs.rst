@@ -45,6 +45,9 @@ synthesis. Each run has a record in this folder.
    R8    eef449e     1f19e1a            routed ECO    +3.2       0           not run   0         0      17,032
    R9    eef449e     1f19e1a, 2033265   final         +3.2       0           +1.8      0         0      17,032
    R10   eef449e     171a0a9            final         +6.7       0           +5.6      0         0      17,032
+   R11b  eef449e     0d0f52c            clock tree    +9.8       0           --        --        --     17,032
+   R11c  eef449e     0d0f52c            global route  -27.6      -415.2      --        0         --     17,032
+   R11   eef449e     0d0f52c            routed ECO    +3.4       0           +6.6      0         112    17,032
    ====  ==========  =================  ============  =========  ==========  ========  ========  =====  =========
 
 The RTL column gives the commit whose ``rtl/`` the run synthesized; P3 took
@@ -68,4 +71,5 @@ and ``constraints/`` match the scripts that ran.
 - R5e, R6 and R7's clock tree (routed ECO on R5, stopped; whole sign-off run on R5; scan chains in leaf order, gate groups, free leaf split): ``r6_leaf_chains.rst``
 - R7 and R8 (global-route slew margin, rerouting ECO stopped, swap-first ECO): ``r8_swap_eco.rst``
 - R9 (the ECO's crash found and mended, 123 Vt swaps close setup and hold, whole sign-off run, hand-off views): ``r9_swap_close.rst``
-- R10 (release run of release 1.0 from a clean checkout: load-sized clock gates, output buffers at their pins, the routed ECO's reroute to a clean route, SIGNOFF PASS, hand-off views): ``r10_release.rst``
+- R10 (release run of release 1.0 from a clean checkout: load-sized clock gates, output buffers at their pins, the routed ECO's reroute to a clean route, SIGNOFF PASS, hand-off views): ``r10_release.rst``; read-out of its late clock sinks: ``r10_clock_readout.rst``
+- R11a to R11 (one trunk buffer, late leaves on branches of their own, insertion 334.1 ps at SS; the ECO's route not clean): ``r11_clock_tail.rst``

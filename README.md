@@ -30,6 +30,21 @@ in one paragraph of the specification; the commits after it change only
 the README, `doc/`, `runs/` and the text of the insertion row. Since one target
 is open, `signoff run --release` has not been run.
 
+## Release 1.1, in progress
+
+Release 1.1 (issue 17) is not signed off. Its flow changes have landed: the
+final clock report judges 350 ps of insertion and 80 ps of skew at SS and FF
+and fails on a miss, one buffer drives the trunk gate, and late leaves get
+branches of their own. On the development run R11 (flow `0d0f52c`, not a
+release run) core insertion at SS is 334.1 ps and skew 54.0 ps, extracted,
+but R11's routed ECO ended with 112 router violations, so it was not signed
+off ([runs/r11_clock_tail.rst](runs/r11_clock_tail.rst)). The insertion row
+stays in `signoff/pending` until a release run of one commit repeats it.
+The early and late Liberty pairs are written, and their check fails on
+`scan_out` clock-to-output figures (137 of 12,760 at SS, 46 at FF; section 9
+of the integration notes). `runs/signoff.csv` still holds R9's figures. The
+release run of release 1.1 has not been made.
+
 ## Targets
 
 The table below gives each target against its measured figure, from the
