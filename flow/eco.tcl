@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] route_common.tcl]
 set_thread_count $route_thread_count
 set start_time [clock seconds]
 
@@ -53,10 +54,6 @@ proc net_pins {net} {
     lappend ids [$iterm getId]
   }
   return [lsort -integer $ids]
-}
-
-proc signal_net {net} {
-  return [expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
 }
 
 set figures_before [corner_figures]
@@ -219,98 +216,6 @@ proc changed_cell_boxes {block masters_before places_before} {
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   return $boxes
-}
-
-# Boxes by the tiles of a coarse grid, so that a shape meets only its tiles'
-proc box_tiles {boxes tile halo} {
-  set tiles [dict create]
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    set grown [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
-    for {set i [expr {($x0 - $halo) / $tile}]} {$i <= ($x1 + $halo) / $tile} {incr i} {
-      for {set j [expr {($y0 - $halo) / $tile}]} {$j <= ($y1 + $halo) / $tile} {incr j} {
-        dict lappend tiles $i,$j $grown
-      }
-    }
-  }
-  return $tiles
-}
-
-proc box_meets {tiles tile x0 y0 x1 y1} {
-  for {set i [expr {$x0 / $tile}]} {$i <= $x1 / $tile} {incr i} {
-    for {set j [expr {$y0 / $tile}]} {$j <= $y1 / $tile} {incr j} {
-      if {![dict exists $tiles $i,$j]} {
-        continue
-      }
-      foreach box [dict get $tiles $i,$j] {
-        lassign $box bx0 by0 bx1 by1
-        if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-# Nets of the placed cells in a changed cell's row within halo_um of it
-proc abutting_cell_nets {block boxes halo_um} {
-  set halo  [expr {round($halo_um * [$block getDbUnitsPerMicron])}]
-  set tile  [expr {20 * [$block getDbUnitsPerMicron]}]
-  set tiles [box_tiles $boxes $tile $halo]
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    set box [$inst getBBox]
-    # Rows abut, so a cell in the next row meets the halo only at its edge
-    if {![box_meets $tiles $tile [$box xMin] [expr {[$box yMin] + 1}] [$box xMax] [expr {[$box yMax] - 1}]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        lappend nets $net
-      }
-    }
-  }
-  return $nets
-}
-
-# Nets with a wire or via shape on the given layers over a changed cell
-proc nets_over_boxes {block boxes layers halo_um} {
-  set halo  [expr {round($halo_um * [$block getDbUnitsPerMicron])}]
-  set tile  [expr {20 * [$block getDbUnitsPerMicron]}]
-  set tiles [box_tiles $boxes $tile $halo]
-  set paths  [odb::dbWirePathItr]
-  set path   [odb::dbWirePath]
-  set pshape [odb::dbWirePathShape]
-  set nets {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    $paths begin $wire
-    set over 0
-    while {!$over && [$paths getNextPath $path]} {
-      while {[$paths getNextShape $pshape]} {
-        if {[[$pshape cget -layer] getName] ni $layers} {
-          continue
-        }
-        set rect [[$pshape cget -shape] getBox]
-        if {[box_meets $tiles $tile [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]} {
-          set over 1
-          break
-        }
-      }
-    }
-    if {$over} {
-      lappend nets $net
-    }
-  }
-  return $nets
 }
 
 # ------------------------------------------------------------------------------
@@ -499,30 +404,13 @@ if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses > 0} {
 
   # The router can stop with DRT-1231 on a pin of an untouched net beside
   # the changes. That net loses its wires too and routing starts again.
-  set attempt 1
   set route_command [list detailed_route -output_drc $report_dir/6_4_drc.rpt -verbose 1]
-  while {[catch {tee -variable route_log $route_command} message]} {
-    set stuck [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$stuck eq "" || $attempt >= $eco_route_attempts} {
-      error $message $::errorInfo
+  foreach net [route_with_access_retries $block $route_command $eco_route_attempts 6_4_eco] {
+    if {![dict exists $redraw [$net getName]]} {
+      dict set redraw [$net getName] $net
+      incr nets_rerouted
     }
-    foreach {line pin} $stuck {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL" && [signal_net [$iterm getNet]]} {
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        if {![dict exists $redraw [$net getName]]} {
-          dict set redraw [$net getName] $net
-          incr nets_rerouted
-        }
-        puts "6_4_eco: wires of [$net getName] removed for $pin"
-      }
-    }
-    incr attempt
   }
-  unset route_log
   check_antennas -report_file $report_dir/6_4_antenna.rpt
 
   set drc_count 0

@@ -236,12 +236,13 @@ $(FLOW_DIR)/5_4_scan_stitch.odb: $(call flow_digest,5_4_scan_stitch,$(FLOW_DIR)/
 FLOW_FAST_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
                     $(firstword $(sort $(wildcard $(FLOW_NLDM)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*)))))
 
-.PHONY: cts global-route route eco final gds clock-report final-clock-report flow-all
+.PHONY: cts global-route route eco route-repair final gds clock-report final-clock-report flow-all
 
 cts:                $(FLOW_DIR)/6_1_cts.odb $(FLOW_DIR)/reports/6_1_cts.clock.rpt
 global-route:       $(FLOW_DIR)/6_2_global_route.odb
 route:              $(FLOW_DIR)/6_3_detail_route.odb
 eco:                $(FLOW_DIR)/6_4_eco.odb
+route-repair:       $(FLOW_DIR)/6_5_route_repair.odb
 final:              $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef
 gds:                $(FLOW_DIR)/6_final.gds
 clock-report:       $(FLOW_DIR)/reports/6_1_cts.clock.rpt
@@ -283,15 +284,35 @@ $(FLOW_DIR)/6_3_detail_route.odb: $(call flow_digest,6_3_detail_route,$(FLOW_DIR
 	$(call flow_run,6_3_detail_route,$(call flow_route_openroad,detail_route))
 
 $(FLOW_DIR)/6_4_eco.odb: $(call flow_digest,6_4_eco,$(FLOW_DIR)/6_4_eco.odb, \
-                           flow/eco.tcl $(FLOW_ROUTE) $(FLOW_SDC)) \
+                           flow/eco.tcl flow/route_common.tcl $(FLOW_ROUTE) $(FLOW_SDC)) \
                          $(FLOW_DIR)/6_3_detail_route.odb
 	$(call flow_run,6_4_eco,$(call flow_route_openroad,eco))
+
+# Reads the ECO's router report, so it follows the ECO's database. Each
+# router run has a process of its own, and exit code 4 asks for another.
+$(FLOW_DIR)/6_5_route_repair.odb: $(call flow_digest,6_5_route_repair,$(FLOW_DIR)/6_5_route_repair.odb, \
+                                    flow/route_repair.tcl flow/route_common.tcl $(FLOW_COMMON)) \
+                                  $(FLOW_DIR)/6_4_eco.odb
+	@mkdir -p $(FLOW_LOGS)
+	@rm -f $(FLOW_DIR)/6_5_route_repair_work.odb $(FLOW_DIR)/6_5_route_repair_access_nets \
+	  $(FLOW_DIR)/reports/6_5_route_repair_work_drc.rpt $(FLOW_DIR)/reports/6_5_route_repair.rpt
+	@for run in $$(seq 1 20); do \
+	  echo "flow: 6_5_route_repair, run $$run"; \
+	  /usr/bin/time -f "6_5_route_repair_$$run: %e s" -o $(FLOW_LOGS)/6_5_route_repair_$$run.time \
+	    env ROUTE_REPAIR_ATTEMPT=$$run $(call flow_route_openroad,route_repair) \
+	    > $(FLOW_LOGS)/6_5_route_repair_$$run.log 2>&1; \
+	  status=$$?; \
+	  cat $(FLOW_LOGS)/6_5_route_repair_$$run.time; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 4 ]; then tail -n 30 $(FLOW_LOGS)/6_5_route_repair_$$run.log; exit 1; fi; \
+	done; \
+	echo "6_5_route_repair: no end after 20 runs"; exit 1
 
 # The SPEF is written last, so it stands for the three outputs
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef &: \
     $(call flow_digest,6_final,$(FLOW_DIR)/6_final.spef, \
       flow/final.tcl $(FLOW_ROUTE) $(FLOW_SDC)) \
-    $(FLOW_DIR)/6_4_eco.odb
+    $(FLOW_DIR)/6_5_route_repair.odb
 	$(call flow_run,6_final,$(call flow_route_openroad,final))
 
 # The stream reads the database through OpenROAD's Python, which also has

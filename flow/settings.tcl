@@ -305,3 +305,8 @@ set eco_swap_limit            2000
 set eco_neighbor_halo         0.3
 set eco_wire_halo             0.05
 set eco_wire_layers           {M1 M2}
+# Violations that the ECO's router leaves are routed again with the wires of
+# every net within this distance (um) of them, in this many router runs at
+# most (rounds and restarts after DRT-1231 together)
+set route_repair_halo         0.5
+set route_repair_runs         5
