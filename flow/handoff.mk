@@ -17,16 +17,22 @@ handoff_openroad = $(OPENROAD) -no_init -threads 4 -exit flow/$(1).tcl
 handoff_python   = $(OPENROAD) -no_init -threads 4 -exit -python flow/$(1).py
 handoff_sta      = $(STA) -no_init -no_splash -threads 4 -exit flow/$(1).tcl
 
-# Runs one step, timed, into its own log and records its verdict with the
-# step's own check lines. A failed step does not stop the ones after it,
-# whose checks then fail too.
+# Runs one step, timed, into its own log and writes its verdict with the
+# step's own check lines beside it. A failed step does not stop the ones
+# after it, whose checks then fail too.
+define handoff_run
+/usr/bin/time -f "%e" -o $(HANDOFF_LOGS)/$(1).time $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1; status=$$?; \
+  if [ $$status -eq 0 ]; then verdict=pass; else verdict="FAIL (exit $$status)"; fi; \
+  printf "%-16s %-14s %6.0f s   %s\n" $(1) "$$verdict" "$$(tail -n 1 $(HANDOFF_LOGS)/$(1).time)" "$(strip $(3))" \
+    > $(HANDOFF_LOGS)/$(1).summary; \
+  grep -E "^(pass|FAIL|note) " $(HANDOFF_LOGS)/$(1).log | sed "s/^/    /" >> $(HANDOFF_LOGS)/$(1).summary; true
+endef
+
+handoff_record = head -n 1 $(HANDOFF_LOGS)/$(1).summary; cat $(HANDOFF_LOGS)/$(1).summary >> $(HANDOFF_SUMMARY)
+
 define handoff_step
 	@echo "handoff: $(1)"
-	@/usr/bin/time -f "%e" -o $(HANDOFF_LOGS)/$(1).time $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ]; then verdict=pass; else verdict="FAIL (exit $$status)"; fi; \
-	  printf "%-16s %-14s %6.0f s   %s\n" $(1) "$$verdict" "$$(tail -n 1 $(HANDOFF_LOGS)/$(1).time)" "$(strip $(3))" \
-	    | tee -a $(HANDOFF_SUMMARY); \
-	  grep -E "^(pass|FAIL|note) " $(HANDOFF_LOGS)/$(1).log | sed "s/^/    /" >> $(HANDOFF_SUMMARY); true
+	@$(call handoff_run,$(1),$(2),$(3)); $(call handoff_record,$(1))
 endef
 
 .PHONY: handoff
@@ -35,8 +41,9 @@ endef
 # Views and checks
 # ------------------------------------------------------------------------------
 
-# One OpenROAD or OpenSTA session at a time, each corner's Liberty pair in a
-# session of its own
+# One OpenROAD or OpenSTA session at a time, but for the two Liberty writers,
+# which run side by side with four threads each. Each corner's pair is still
+# written in a session of its own, from a model SDC of its own.
 handoff: $(HANDOFF_FINAL)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/checks
@@ -47,10 +54,12 @@ handoff: $(HANDOFF_FINAL)
 	  madoc_pal_func.sdc)
 	$(call handoff_step,write-sdc-shift,env HANDOFF_MODE=shift $(call handoff_openroad,handoff_sdc), \
 	  madoc_pal_shift.sdc)
-	$(call handoff_step,write-lib-SS,env HANDOFF_CORNER=SS $(call handoff_openroad,handoff_liberty), \
-	  madoc_pal_SS.lib madoc_pal_SS_early.lib)
-	$(call handoff_step,write-lib-FF,env HANDOFF_CORNER=FF $(call handoff_openroad,handoff_liberty), \
-	  madoc_pal_FF.lib madoc_pal_FF_early.lib)
+	@echo "handoff: write-lib-SS and write-lib-FF side by side"
+	@( $(call handoff_run,write-lib-SS,env HANDOFF_CORNER=SS HANDOFF_STA=$(STA) $(call handoff_openroad,handoff_liberty), \
+	    madoc_pal_SS.lib madoc_pal_SS_early.lib) ) & \
+	  ( $(call handoff_run,write-lib-FF,env HANDOFF_CORNER=FF HANDOFF_STA=$(STA) $(call handoff_openroad,handoff_liberty), \
+	    madoc_pal_FF.lib madoc_pal_FF_early.lib) ) & \
+	  wait; $(call handoff_record,write-lib-SS); $(call handoff_record,write-lib-FF)
 	$(call handoff_step,check-gds,$(call handoff_python,handoff_layout) gds, \
 	  madoc_pal.gds against the database)
 	$(call handoff_step,check-lef,$(call handoff_python,handoff_layout) lef, \

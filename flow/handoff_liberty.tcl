@@ -36,7 +36,7 @@ read_spef $spef
 # pin. The reset ports lose their set_max_delay bounds, because Liberty has
 # no arc for a bound that ignores clock latency. Their arcs are then plain
 # recovery checks against each clock, and the chip sets its own bound.
-set model_sdc $handoff_dir/checks/madoc_pal_func.model.sdc
+set model_sdc $handoff_dir/checks/madoc_pal_func_$corner.model.sdc
 set source [open $handoff_dir/madoc_pal_func.sdc]
 set text   [string map [list "\\\n" " "] [read $source]]
 close $source
@@ -217,6 +217,12 @@ proc figure {bit load kind table} {
 
 set timed [dict create]
 set tables_of {cell_rise cell_fall rise_transition fall_transition}
+set kinds_of  {}
+foreach kind {late early} {
+  foreach table $tables_of {
+    lappend kinds_of [list $kind $table]
+  }
+}
 
 # Every driver's loads, on every output, so that no table is extrapolated
 # inside the range of another (res_tvalid's driver runs from 2.88 to
@@ -228,10 +234,6 @@ foreach bit $outputs {
   }
 }
 set driver_loads [lsort -real -unique $driver_loads]
-set pending [dict create]
-foreach bit $outputs {
-  dict set pending $bit [lmap low [lrange $driver_loads 0 end-1] high [lrange $driver_loads 1 end] {list $low $high 1e9}]
-}
 foreach load $driver_loads {
   set loads [dict create]
   foreach bit $outputs {
@@ -240,120 +242,467 @@ foreach load $driver_loads {
   time_outputs $loads
 }
 
-# The block's delay against load is not smooth. It steps by up to 1.6 ps
-# within 1 fF (hresp at 31.5 fF, res_tdata[0] near 50 fF at SS) and jitters
-# by 0.4 ps on the scan outputs. Each interval is therefore halved, per
-# output, until the delay at its midpoint lies within 0.1 ps of the straight
-# line between its ends, or it is narrower than 0.04 fF. Every output probes
-# one midpoint per pass, the interval with the largest gap first. A pass
-# costs a full timing update (about 6 s), so the halving stops after 100
-# passes and the intervals still open are taken as they are.
-set straight  0.1
-set narrowest 0.04
-set budget    100
+# ------------------------------------------------------------------------------
+# Output stages alone
+# ------------------------------------------------------------------------------
+
+# Every output is driven by a buffer with one input. The arrival and slew at
+# that input do not depend on the load on the port, so an arc at any load is
+# the arc at the first driver load plus the change in the buffer and its net.
+# Those are timed in an OpenSTA session of their own, which holds only the
+# buffers and the output nets (about 0.06 s a load against 8 s for the
+# block). Coupling capacitors become grounded ones on the net's own node, as
+# read_spef makes them without -keep_capacitive_coupling.
+set stage_netlist $handoff_dir/checks/madoc_pal_${corner}_stages.v
+set stage_spef    $handoff_dir/checks/madoc_pal_${corner}_stages.spef
+set stage_script  $handoff_dir/checks/madoc_pal_${corner}_stages.tcl
+
+set source [open $output_spef]
+set header {}
+set names  [dict create]
+set nets   {}
+set net    {}
+set section header
+while {[gets $source line] >= 0} {
+  if {$section eq "header"} {
+    if {$line eq "*NAME_MAP"} {
+      set section names
+    } else {
+      lappend header $line
+    }
+    continue
+  }
+  if {$section eq "names"} {
+    if {[regexp {^\*([0-9]+) (\S+)} $line -> id name]} {
+      dict set names $id $name
+      continue
+    }
+    if {![string match {\*D_NET *} $line]} {
+      continue
+    }
+    set section nets
+  }
+  if {$line ne ""} {
+    lappend net $line
+  }
+  if {$line eq "*END"} {
+    lappend nets $net
+    set net {}
+  }
+}
+close $source
+
+set stages     {}
+set stage_map  {}
+set stage_text {}
+foreach net $nets {
+  regexp {^\*D_NET \*([0-9]+) } [lindex $net 0] -> net_id
+  set port {}
+  set driver_id {}
+  foreach line $net {
+    regexp {^\*P (\S+) O} $line -> port
+    regexp {^\*I \*([0-9]+):(\S+) O \*D (\S+)} $line -> driver_id driver_pin master
+  }
+  if {$port ni $outputs || $driver_id eq ""} {
+    error "$output_spef: net *$net_id has no output port and driver"
+  }
+  set cell   [get_cells [dict get $names $driver_id]]
+  set inputs [get_pins -of_objects $cell -filter "direction==input"]
+  if {[llength $inputs] != 1} {
+    error "$port: driver [get_full_name $cell] has [llength $inputs] inputs"
+  }
+  set stage stage_[llength $stages]
+  lappend stages [list $port $stage $master [get_property $inputs lib_pin_name] $driver_pin $inputs]
+  lappend stage_map "*$net_id $port" "*$driver_id $stage"
+  set capacitors 0
+  foreach line $net {
+    if {$line eq "*CAP"} {
+      set capacitors 1
+    } elseif {$line eq "*RES"} {
+      set capacitors 0
+    }
+    if {$capacitors && [regexp {^([0-9]+) (\S+) (\S+) (\S+)$} $line -> id first second value]} {
+      if {[string match "\\*$net_id:*" $first] || $first eq $port || $first eq "*$driver_id:$driver_pin"} {
+        set line "$id $first $value"
+      } else {
+        set line "$id $second $value"
+      }
+    }
+    lappend stage_text $line
+  }
+  lappend stage_text {}
+}
+if {[llength $stages] != [llength $outputs]} {
+  error "$output_spef: [llength $stages] output stages for [llength $outputs] outputs"
+}
+
+set target [open $stage_spef w]
+puts $target [join $header \n]
+puts $target "*NAME_MAP"
+puts $target [join $stage_map \n]
+puts $target ""
+puts $target [join $stage_text \n]
+close $target
+
+set ports [lmap port [netlist_ports $handoff_dir/madoc_pal.v] {
+  expr {[lindex $port 0] eq "output" ? $port : [continue]}
+}]
+set target [open $stage_netlist w]
+set names [concat [lmap stage $stages {string cat [lindex $stage 1] _in}] [lmap port $ports {lindex $port 2}]]
+puts $target "module madoc_pal_stages ([join $names {, }]);"
+foreach stage $stages {
+  puts $target "  input [lindex $stage 1]_in;"
+}
+foreach port $ports {
+  puts $target "  output [lindex $port 1] [lindex $port 2];"
+}
+foreach stage $stages {
+  lassign $stage port name master input output
+  puts $target "  $master $name (.$input\(${name}_in), .$output\($port));"
+}
+puts $target "endmodule"
+close $target
+
+# Each buffer input gets the block's slews, the port its clock
+set target [open $stage_script w]
+puts $target "suppress_msg 1212"
+foreach lib [concat [corner_libs $corner] $macro_libs] {
+  puts $target [list read_liberty $lib]
+}
+puts $target [list source [file normalize [file join [file dirname [info script]] handoff_timing.tcl]]]
+puts $target [list read_verilog $stage_netlist]
+puts $target "link_design madoc_pal_stages"
+foreach clock [get_clocks *] {
+  puts $target [list create_clock -name [get_name $clock] -period [get_property $clock period]]
+}
+puts $target [list set port_clocks $port_clocks]
+foreach stage $stages {
+  lassign $stage port name master input output pin
+  puts $target "set_input_delay 0 -clock [dict get $port_clocks $port] \[get_ports ${name}_in\]"
+  foreach side {max min} {
+    foreach transition {rise fall} {
+      puts $target "set_input_transition -$side -$transition [get_property $pin slew_${side}_$transition] \[get_ports ${name}_in\]"
+    }
+  }
+}
+puts $target [list set stage_spef $stage_spef]
+puts $target {
+proc stage_figures {loads} {
+  global port_clocks
+  foreach bit [dict keys $loads] {
+    set_load -pin_load [dict get $loads $bit] [get_ports $bit]
+  }
+  read_spef $::stage_spef
+  foreach row [output_arcs [dict keys $loads] $port_clocks $loads] {
+    lassign $row kind bit clock transition - value
+    puts "stage_row $bit $kind cell_$transition $value"
+  }
+  foreach bit [dict keys $loads] {
+    foreach transition {rise fall} {
+      puts "stage_row $bit late ${transition}_transition [get_property [get_ports $bit] slew_max_$transition]"
+      puts "stage_row $bit early ${transition}_transition [get_property [get_ports $bit] slew_min_$transition]"
+    }
+  }
+  puts "stage_done"
+  flush stdout
+}
+puts "stage_done"
+flush stdout
+}
+close $target
+
+set sta_program [expr {[info exists ::env(HANDOFF_STA)] ? $::env(HANDOFF_STA) : "sta"}]
+set stage_session [open |[list $sta_program -no_init -no_splash -threads 1 $stage_script 2>@1] r+]
+fconfigure $stage_session -buffering line
+
+proc stage_answer {} {
+  global stage_session
+  set rows {}
+  while {1} {
+    if {[gets $stage_session line] < 0} {
+      error "output stage session ended: [join [lrange $rows end-5 end] \n]"
+    }
+    if {[regexp {stage_done} $line]} {
+      return $rows
+    }
+    if {[regexp {stage_row (\S+) (\S+) (\S+) (\S+)} $line -> bit kind table value]} {
+      lappend rows [list $bit $kind $table $value]
+    } elseif {[regexp {Error|error} $line]} {
+      error "output stage session: $line"
+    }
+  }
+}
+stage_answer
+
+# Times the output stages at the loads of a dictionary and returns their
+# figures as {bit kind table stage-figure}
+proc time_stages {loads} {
+  global stage_session
+  puts $stage_session [list stage_figures $loads]
+  return [stage_answer]
+}
+
+# The arrival at each buffer's input, as the block less its stage at the
+# first driver load, and the stage against the block at every other one
+set offset  [dict create]
+set first   [lindex $driver_loads 0]
+set loads   [dict create]
+foreach bit $outputs {
+  dict set loads $bit $first
+}
+foreach row [time_stages $loads] {
+  lassign $row bit kind table value
+  dict set offset $bit [list $kind $table] [expr {[figure $bit $first $kind $table] - $value}]
+}
+
+proc staged_figures {loads} {
+  global offset
+  set figures {}
+  foreach row [time_stages $loads] {
+    lassign $row bit kind table value
+    lappend figures [list $bit $kind $table [expr {$value + [dict get $offset $bit [list $kind $table]]}]]
+  }
+  return $figures
+}
+
+proc stage_agreement {checked} {
+  global timed
+  set worst 0.0
+  set worst_at none
+  dict for {load bits} $checked {
+    set loads [dict create]
+    foreach bit $bits {
+      dict set loads $bit $load
+    }
+    foreach row [staged_figures $loads] {
+      lassign $row bit kind table value
+      set difference [expr {abs($value - [figure $bit $load $kind $table])}]
+      if {$difference > $worst} {
+        set worst $difference
+        set worst_at "$kind $bit $table at $load fF"
+      }
+    }
+  }
+  return [list $worst $worst_at]
+}
+
+set checked [dict create]
+foreach load [lrange $driver_loads 1 end] {
+  dict set checked $load $outputs
+}
+lassign [stage_agreement $checked] worst worst_at
+puts [format "output stages against the block at %d driver loads: within %.4f ps (%s)" \
+  [dict size $checked] $worst $worst_at]
+if {$worst > 0.01} {
+  error "output stages differ from the block by $worst ps ($worst_at)"
+}
+
+# ------------------------------------------------------------------------------
+# Index of each output
+# ------------------------------------------------------------------------------
+
+# The block's delay against load is smooth between steps, where the delay
+# calculator's root search (DMP, stopped at 1% of the crossing time) takes
+# one more or one fewer iteration. The steps are up to 0.4 ps on most nets
+# and up to 5.3 ps on the long scan_out nets, whose buffers see 2.3 kohm of
+# wire. Near some steps the figure flips between two values every 0.001 fF
+# or so over a few hundredths of a fF.
+#
+# Each interval is therefore timed at its midpoint and at 0.2, 0.4, 0.6 and
+# 0.8 of its width, and halved until all five lie within 0.05 ps of the
+# straight line between its ends, or it is narrower than 0.001 fF.
+set straight  0.05
+set narrowest 0.001
+set fractions {0.5 0.2 0.4 0.6 0.8}
+set budget    20000
+set sampled   [dict create]
 set accepted  [dict create]
-set probes    0
-set passes    0
-set cut_short 0
-while {1} {
+set pending   [dict create]
+
+proc sample {bit load kind table} {
+  global sampled
+  return [dict get $sampled $bit $load [list $kind $table]]
+}
+
+proc time_samples {loads} {
+  global sampled
+  foreach row [staged_figures $loads] {
+    lassign $row bit kind table value
+    dict set sampled $bit [dict get $loads $bit] [list $kind $table] $value
+  }
+}
+
+# Deviation of one timed load from the line between an interval's ends,
+# largest over the clock-to-output tables
+proc deviation {bit low high load} {
+  set worst 0.0
+  set fraction [expr {($load - $low) / ($high - $low)}]
+  foreach kind {late early} {
+    foreach table {cell_rise cell_fall} {
+      set low_value  [sample $bit $low $kind $table]
+      set high_value [sample $bit $high $kind $table]
+      set line [expr {$low_value + $fraction * ($high_value - $low_value)}]
+      set worst [expr {max($worst, abs([sample $bit $load $kind $table] - $line))}]
+    }
+  }
+  return $worst
+}
+
+proc load_key {value} {
+  return [format %.5f $value]
+}
+
+foreach load $driver_loads {
+  set loads [dict create]
+  foreach bit $outputs {
+    dict set loads $bit [load_key $load]
+  }
+  time_samples $loads
+}
+foreach bit $outputs {
+  set intervals {}
+  foreach low [lrange $driver_loads 0 end-1] high [lrange $driver_loads 1 end] {
+    lappend intervals [list [load_key $low] [load_key $high] $fractions]
+  }
+  dict set pending $bit $intervals
+}
+
+set passes 0
+set probes 0
+while {$passes < $budget} {
   set loads [dict create]
   dict for {bit intervals} $pending {
     if {[llength $intervals]} {
-      set intervals [lsort -real -decreasing -index 2 $intervals]
-      dict set pending $bit $intervals
-      lassign [lindex $intervals 0] low high
-      dict set loads $bit [format %.3f [expr {($low + $high) / 2.0}]]
+      lassign [lindex $intervals 0] low high left
+      dict set loads $bit [load_key [expr {$low + [lindex $left 0] * ($high - $low)}]]
     }
   }
-  if {![dict size $loads] || $passes >= $budget} {
+  if {![dict size $loads]} {
     break
   }
-  time_outputs $loads
+  time_samples $loads
   incr passes
   incr probes [dict size $loads]
-  if {$passes % 10 == 0} {
-    puts "pass $passes: [dict size $loads] outputs open"
-  }
 
-  dict for {bit middle} $loads {
-    set intervals [dict get $pending $bit]
-    lassign [lindex $intervals 0] low high
-    set intervals [lrange $intervals 1 end]
-    set fraction [expr {($middle - $low) / ($high - $low)}]
-    set worst 0.0
-    foreach kind {late early} {
-      foreach table {cell_rise cell_fall} {
-        set low_value  [figure $bit $low $kind $table]
-        set high_value [figure $bit $high $kind $table]
-        set line [expr {$low_value + $fraction * ($high_value - $low_value)}]
-        set worst [expr {max($worst, abs([figure $bit $middle $kind $table] - $line))}]
+  dict for {bit load} $loads {
+    set intervals [lassign [dict get $pending $bit] interval]
+    lassign $interval low high left
+    set left [lrange $left 1 end]
+    if {[deviation $bit $low $high $load] > $straight && $high - $low >= $narrowest} {
+      set middle [load_key [expr {($low + $high) / 2.0}]]
+      if {![dict exists $sampled $bit $middle]} {
+        time_samples [dict create $bit $middle]
+        incr passes
       }
-    }
-    if {$worst <= $straight || $high - $low < $narrowest} {
-      dict lappend accepted $bit [list $low $high $middle]
+      set intervals [linsert $intervals 0 [list $low $middle $fractions] [list $middle $high $fractions]]
+    } elseif {[llength $left]} {
+      set intervals [linsert $intervals 0 [list $low $high $left]]
     } else {
-      lappend intervals [list $low $middle $worst] [list $middle $high $worst]
+      dict lappend accepted $bit [list $low $high]
     }
     dict set pending $bit $intervals
   }
 }
-
-# An interval left open moves by twice the gap of the interval it was cut
-# from, which bounds a single step inside it
+set cut_short 0
 dict for {bit intervals} $pending {
-  foreach interval $intervals {
-    lassign $interval low high gap
-    incr cut_short
-    dict lappend accepted $bit [list $low $high {} [expr {min($gap, 10.0)}]]
-  }
+  incr cut_short [llength $intervals]
 }
-puts "block against load: $probes midpoints in $passes passes, $cut_short intervals left open"
+if {$cut_short} {
+  error "index: $cut_short intervals still open after $budget passes"
+}
+puts "index: $probes loads timed in $passes passes of the output stages"
 
 # ------------------------------------------------------------------------------
 # Tables
 # ------------------------------------------------------------------------------
 
-# The table holds the block's own value at the ends of every accepted
-# interval. An interval with a single kink or step strays from its line by
-# at most twice the gap at its midpoint, so its line moves by that much and
-# 0.1 ps more, up for the late model and down for the early one. The extra
-# 0.1 ps covers a kink and a bend of opposite sign in one interval
-# (res_tdata[27] early at 10 fF, 0.02 ps). An index point takes the larger
-# move of the two intervals beside it. Where its neighbour moves less, a
-# point 0.02 fF inside the neighbour carries the neighbour's own line, so
-# that the move across a step stays within that distance of it.
-set floor   0.1
+# The table holds the block's own value at the ends of every interval. Its
+# line moves by twice the largest deviation of the loads timed inside the
+# interval, and 0.02 ps more, up for the late model and down for the early
+# one. An interval narrower than 0.001 fF holds a step, so it moves by the
+# step as well, and a run of such intervals moves as a whole by the largest
+# move in it, because the figure can flip between its two values anywhere
+# in the run. An index point takes the larger move of the two intervals
+# beside it. Where its neighbour moves less, a point 0.001 fF inside the
+# neighbour carries the neighbour's own line.
+set floor   0.02
 set tables  [dict create]
 set largest [dict create late 0.0 early 0.0]
 set points  {}
+set steps   [dict create late 0 early 0]
 foreach bit $outputs {
   set intervals [lsort -real -index 0 [dict get $accepted $bit]]
   set index [list [lindex $intervals 0 0]]
   foreach interval $intervals {
     lappend index [lindex $interval 1]
   }
+  set timed_loads [lsort -real [dict keys [dict get $sampled $bit]]]
+
+  # Loads timed inside each interval
+  set inside {}
+  set next 0
+  foreach interval $intervals {
+    lassign $interval low high
+    while {$next < [llength $timed_loads] && [lindex $timed_loads $next] <= $low} {
+      incr next
+    }
+    set loads {}
+    while {$next < [llength $timed_loads] && [lindex $timed_loads $next] < $high} {
+      lappend loads [lindex $timed_loads $next]
+      incr next
+    }
+    lappend inside $loads
+  }
+
   foreach kind {late early} {
     set sign [expr {$kind eq "late" ? 1.0 : -1.0}]
     foreach table $tables_of {
-      set values [lmap load $index {figure $bit $load $kind $table}]
+      set values [lmap load $index {sample $bit $load $kind $table}]
       set own {}
       set point 0
-      foreach interval $intervals {
-        lassign $interval low high middle parent
+      foreach interval $intervals loads $inside {
+        lassign $interval low high
         set low_value  [lindex $values $point]
         set high_value [lindex $values [expr {$point + 1}]]
-        if {$middle eq ""} {
-          set gap [expr {2.0 * $parent + $floor}]
-        } else {
-          set line [expr {$low_value + ($middle - $low) / ($high - $low) * ($high_value - $low_value)}]
-          set gap  [expr {2.0 * abs([figure $bit $middle $kind $table] - $line) + $floor}]
+        set worst 0.0
+        foreach load $loads {
+          set line  [expr {$low_value + ($load - $low) / ($high - $low) * ($high_value - $low_value)}]
+          set worst [expr {max($worst, abs([sample $bit $load $kind $table] - $line))}]
         }
-        lappend own $gap
-        if {[string match cell_* $table] && $gap > [dict get $largest $kind]} {
-          dict set largest $kind $gap
-          dict set largest ${kind}_at "$bit $table $low to $high fF"
+        set move [expr {2.0 * $worst}]
+        if {$high - $low < $narrowest} {
+          set move [expr {max($move, abs($high_value - $low_value))}]
         }
+        lappend own [expr {$move + $floor}]
         incr point
+      }
+
+      # Runs of narrow intervals
+      set count [llength $intervals]
+      for {set first 0} {$first < $count} {incr first} {
+        lassign [lindex $intervals $first] low high
+        if {$high - $low >= $narrowest} {
+          continue
+        }
+        set last $first
+        while {$last + 1 < $count && [lindex $intervals [expr {$last + 1}] 1] - [lindex $intervals [expr {$last + 1}] 0] < $narrowest} {
+          incr last
+        }
+        set move [tcl::mathfunc::max {*}[lrange $own $first $last]]
+        for {set point $first} {$point <= $last} {incr point} {
+          lset own $point $move
+        }
+        if {[string match cell_* $table]} {
+          dict incr steps $kind
+        }
+        set first $last
+      }
+
+      foreach move $own interval $intervals {
+        if {[string match cell_* $table] && $move > [dict get $largest $kind]} {
+          dict set largest $kind $move
+          dict set largest ${kind}_at "$bit $table [lindex $interval 0] to [lindex $interval 1] fF"
+        }
       }
 
       set table_loads  {}
@@ -366,7 +715,7 @@ foreach bit $outputs {
         set shift [expr {max($left, $right)}]
         if {$point > 0 && $left < $shift} {
           set low  [lindex $index [expr {$point - 1}]]
-          set step [expr {min(0.02, ($load - $low) / 4.0)}]
+          set step [expr {min(0.001, ($load - $low) / 4.0)}]
           set near [expr {$load - $step}]
           set low_value [lindex $values [expr {$point - 1}]]
           set line [expr {$low_value + ($near - $low) / ($load - $low) * ([lindex $values $point] - $low_value)}]
@@ -377,7 +726,7 @@ foreach bit $outputs {
         lappend table_values [expr {[lindex $values $point] + $sign * $shift}]
         if {$point < $last && $right < $shift} {
           set high [lindex $index [expr {$point + 1}]]
-          set step [expr {min(0.02, ($high - $load) / 4.0)}]
+          set step [expr {min(0.001, ($high - $load) / 4.0)}]
           set near [expr {$load + $step}]
           set high_value [lindex $values [expr {$point + 1}]]
           set line [expr {[lindex $values $point] + ($near - $load) / ($high - $load) * ($high_value - [lindex $values $point])}]
@@ -395,8 +744,9 @@ foreach bit $outputs {
   }
 }
 foreach kind {late early} {
-  puts [format "%s clock-to-output: largest shift %.4f ps (%s)" $kind [dict get $largest $kind] \
-    [expr {[dict exists $largest ${kind}_at] ? [dict get $largest ${kind}_at] : "none"}]]
+  puts [format "%s clock-to-output: largest move %.4f ps (%s), %d runs of narrow intervals" $kind \
+    [dict get $largest $kind] [expr {[dict exists $largest ${kind}_at] ? [dict get $largest ${kind}_at] : "none"}] \
+    [dict get $steps $kind]]
 }
 puts "tables: [tcl::mathfunc::min {*}$points] to [tcl::mathfunc::max {*}$points] points per output"
 
@@ -511,6 +861,17 @@ if {$worst > 0.001} {
   error "output net SPEF differs from the whole SPEF by $worst ps ($worst_arc at $load fF)"
 }
 puts "output net SPEF against the whole SPEF at $load fF: within [format %.4f $worst] ps"
+
+# Output stages against the block at every check load
+set checked [dict create]
+foreach load $check_loads {
+  dict set checked $load $outputs
+}
+lassign [stage_agreement $checked] worst worst_at
+puts [format "output stages against the block at %d check loads: within %.4f ps (%s)" \
+  [dict size $checked] $worst $worst_at]
+puts $stage_session exit
+catch {close $stage_session}
 
 # Inputs without an arc, with the reason
 set timed [dict create]
