@@ -508,13 +508,16 @@ if {$worst > 0.01} {
 # wire. Near some steps the figure flips between two values every 0.001 fF
 # or so over a few hundredths of a fF.
 #
-# Each interval is therefore timed at its midpoint and at 0.2, 0.4, 0.6 and
-# 0.8 of its width, and halved until all five lie within 0.05 ps of the
-# straight line between its ends, or it is narrower than 0.001 fF.
+# Each interval is therefore timed at its midpoint and at least every
+# 0.05 fF, and no fewer than five loads, and halved until all of them lie
+# within 0.05 ps of the straight line between its ends, or it is narrower
+# than 0.001 fF. The dense loads find the narrow dips between two steps
+# (0.04 ps over 0.75 fF on res_tdata[63] near 15.5 fF at SS), which the
+# midpoint alone does not.
 set straight  0.05
 set narrowest 0.001
-set fractions {0.5 0.2 0.4 0.6 0.8}
-set budget    20000
+set spacing   0.05
+set budget    40000
 set sampled   [dict create]
 set accepted  [dict create]
 set pending   [dict create]
@@ -552,6 +555,18 @@ proc load_key {value} {
   return [format %.5f $value]
 }
 
+proc probe_loads {low high} {
+  global spacing
+  set count [expr {max(5, int(ceil(($high - $low) / $spacing)))}]
+  set loads [list [load_key [expr {($low + $high) / 2.0}]]]
+  for {set k 1} {$k < $count} {incr k} {
+    if {2 * $k != $count} {
+      lappend loads [load_key [expr {$low + $k * ($high - $low) / $count}]]
+    }
+  }
+  return $loads
+}
+
 foreach load $driver_loads {
   set loads [dict create]
   foreach bit $outputs {
@@ -562,7 +577,7 @@ foreach load $driver_loads {
 foreach bit $outputs {
   set intervals {}
   foreach low [lrange $driver_loads 0 end-1] high [lrange $driver_loads 1 end] {
-    lappend intervals [list [load_key $low] [load_key $high] $fractions]
+    lappend intervals [list [load_key $low] [load_key $high] [probe_loads $low $high]]
   }
   dict set pending $bit $intervals
 }
@@ -574,7 +589,7 @@ while {$passes < $budget} {
   dict for {bit intervals} $pending {
     if {[llength $intervals]} {
       lassign [lindex $intervals 0] low high left
-      dict set loads $bit [load_key [expr {$low + [lindex $left 0] * ($high - $low)}]]
+      dict set loads $bit [lindex $left 0]
     }
   }
   if {![dict size $loads]} {
@@ -594,7 +609,7 @@ while {$passes < $budget} {
         time_samples [dict create $bit $middle]
         incr passes
       }
-      set intervals [linsert $intervals 0 [list $low $middle $fractions] [list $middle $high $fractions]]
+      set intervals [linsert $intervals 0 [list $low $middle [probe_loads $low $middle]] [list $middle $high [probe_loads $middle $high]]]
     } elseif {[llength $left]} {
       set intervals [linsert $intervals 0 [list $low $high $left]]
     } else {
@@ -618,14 +633,15 @@ puts "index: $probes loads timed in $passes passes of the output stages"
 
 # The table holds the block's own value at the ends of every interval. Its
 # line moves by twice the largest deviation of the loads timed inside the
-# interval, and 0.02 ps more, up for the late model and down for the early
-# one. An interval narrower than 0.001 fF holds a step, so it moves by the
-# step as well, and a run of such intervals moves as a whole by the largest
-# move in it, because the figure can flip between its two values anywhere
-# in the run. An index point takes the larger move of the two intervals
-# beside it. Where its neighbour moves less, a point 0.001 fF inside the
-# neighbour carries the neighbour's own line.
-set floor   0.02
+# interval, and 0.1 ps more for a dip narrower than 0.05 fF, up for the
+# late model and down for the early one. An interval narrower than 0.001 fF
+# holds a step and moves by the step, or by its largest deviation if that is
+# more. A run of such intervals moves as a whole by the largest move in it,
+# because the figure flips between its two values anywhere in the run. An
+# index point takes the larger move of the two intervals beside it. Where
+# its neighbour moves less, a point 0.001 fF inside the neighbour carries
+# the neighbour's own line.
+set floor   0.1
 set tables  [dict create]
 set largest [dict create late 0.0 early 0.0]
 set points  {}
@@ -669,9 +685,10 @@ foreach bit $outputs {
           set line  [expr {$low_value + ($load - $low) / ($high - $low) * ($high_value - $low_value)}]
           set worst [expr {max($worst, abs([sample $bit $load $kind $table] - $line))}]
         }
-        set move [expr {2.0 * $worst}]
         if {$high - $low < $narrowest} {
-          set move [expr {max($move, abs($high_value - $low_value))}]
+          set move [expr {max($worst, abs($high_value - $low_value))}]
+        } else {
+          set move [expr {2.0 * $worst}]
         }
         lappend own [expr {$move + $floor}]
         incr point
