@@ -509,14 +509,14 @@ if {$worst > 0.01} {
 # or so over a few hundredths of a fF.
 #
 # Each interval is therefore timed at its midpoint and at least every
-# 0.05 fF, and no fewer than five loads, and halved until all of them lie
+# 0.1 fF, and no fewer than five loads, and halved until all of them lie
 # within 0.05 ps of the straight line between its ends, or it is narrower
 # than 0.001 fF. The dense loads find the narrow dips between two steps
 # (0.04 ps over 0.75 fF on res_tdata[63] near 15.5 fF at SS), which the
 # midpoint alone does not.
 set straight  0.05
 set narrowest 0.001
-set spacing   0.05
+set spacing   0.1
 set budget    40000
 set sampled   [dict create]
 set accepted  [dict create]
@@ -633,7 +633,7 @@ puts "index: $probes loads timed in $passes passes of the output stages"
 
 # The table holds the block's own value at the ends of every interval. Its
 # line moves by twice the largest deviation of the loads timed inside the
-# interval, and 0.1 ps more for a dip narrower than 0.05 fF, up for the
+# interval, and 0.1 ps more for a dip narrower than 0.1 fF, up for the
 # late model and down for the early one. An interval narrower than 0.001 fF
 # holds a step and moves by the step, or by its largest deviation if that is
 # more. A run of such intervals moves as a whole by the largest move in it,
