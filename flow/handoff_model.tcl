@@ -309,7 +309,8 @@ foreach key $keys {
   dict incr entry count
   if {$verdict ne "pass"} {
     dict incr entry failed
-    if {[dict incr shown $group] <= 10} {
+    dict incr shown $group
+    if {[dict get $shown $group] <= 10} {
       set row [format "%-15s %-14s %-8s %-4s %7s fF %10s %10s %9s" $kind $port $clock $transition $load $block_value $model_value \
         [expr {$difference eq "-" ? "-" : [format %+.3f $difference]}]]
       puts "FAIL  $row  $verdict"
