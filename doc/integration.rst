@@ -183,8 +183,9 @@ reset value, so software writes them after power-up.
 ========
 
 ``make handoff`` writes every view into ``build/handoff/`` from the final
-database, one OpenROAD session for each corner's timing models, and checks
-each one. The views and their checks are listed below.
+database and checks each one. Each corner's timing models are written in an
+OpenROAD session of its own, and the two sessions run side by side with
+four threads each. The views and their checks are listed below.
 
 .. table::
 
@@ -255,30 +256,49 @@ at the pin, up to 14.7 fF on a scan output). Every table value is the
 block's own, timed with its extracted wires and with the output nets'
 parasitics read again at that load.
 
-Each table has an index of its own, because the block's delay against load
-is not smooth. OpenSTA's figure for an output steps by up to 2.4 ps within
-0.03 fF (``res_tdata[7]`` falling near 53.6 fF at SS and FF, ``hresp`` by
-1.2 ps near 31.5 fF). On the scan outputs it jitters by up to 0.4 ps and
-steps by up to 5.3 ps (``scan_out[0]`` falling near 121.4 fF at SS).
-Every index starts from the loads of all the output drivers' tables
-(1.44 to 184.32 fF), so that no output is extrapolated inside that range.
-Each interval is halved until the block's delay at its midpoint lies within
-0.1 ps of the straight line between its ends, or until it is narrower than
-0.04 fF. An interval that holds one kink or step strays from that line by at
-most twice its midpoint gap, so its line moves by twice the gap and 0.1 ps
-more, up in the late model and down in the early one. The extra 0.1 ps
-covers a kink and a bend of opposite sign in one interval, which the
-midpoint does not see (0.02 ps on ``res_tdata[27]`` near 10 fF). An index
-point takes the larger move of the two intervals beside it, and a point
-0.02 fF inside the neighbour that moves less carries that neighbour's own
-line. Every timing pass costs a full timing update of about 8 s, so the
-halving stops after 100 passes. An interval still open then moves by twice
-the gap of the interval it was cut from, and 0.1 ps.
+Every output is driven by a buffer with one input, and the arrival and slew
+at that input do not depend on the load on the port. The writer therefore
+times the block in full only at the loads of the output drivers' own tables
+(1.44 to 184.32 fF, so that no output is extrapolated inside that range).
+Every other load is timed on the output stages alone: the 110 buffers and
+their extracted nets in an OpenSTA session of their own, with the block's
+slews at the buffer inputs and the coupling capacitors grounded as
+``read_spef`` grounds them. The block's arrival at each buffer input is
+added. A load costs about 0.06 s there, against about 8 s for a full timing
+update of the block, and the stages agree with the block within 0.01 ps at
+every load where both are timed (section 9.2).
+
+The block's delay against load is smooth between steps. The steps come from
+OpenSTA's delay calculator (DMP), whose search for the time at which the load
+waveform crosses its threshold stops within 1% of that time. Where the search
+takes one iteration more or fewer, the delay steps. The steps are up to 0.4 ps
+on most outputs (2.4 ps on ``res_tdata[7]`` falling near 53.56 fF), and larger
+on the scan outputs, whose buffers (``BUFx2``) drive about 2.3 kohm of wire
+with most of its capacitance at the far end. There a step reaches 5.1 ps
+(``scan_out[6]`` rising near 176.0 fF at SS). Beside the 2.7 ps step of
+``scan_out[0]`` falling near 121.42 fF at SS, the figure flips between its two
+values every 0.0012 fF for about 0.026 fF. Between two steps the delay can
+also dip and return (0.037 ps over 0.75 fF on ``res_tdata[63]`` rising near
+15.5 fF at SS).
+
+Each table therefore has an index of its own. Each interval is timed at its
+midpoint and at least every 0.1 fF (never fewer than five loads), and is
+halved until every one of those loads lies within 0.05 ps of the straight
+line between its ends, or until it is narrower than 0.001 fF. The line of
+an interval then moves by twice the largest deviation timed in it and
+0.1 ps more, up in the late model and down in the early one. An interval
+narrower than 0.001 fF holds a step and moves by the step, or by its
+largest deviation if that is more. A run of such intervals moves as a whole
+by the largest move in it, because the figure flips anywhere in the run. An
+index point takes the larger move of the two intervals beside it, and a
+point 0.001 fF inside the neighbour that moves less carries that
+neighbour's own line.
 
 A Liberty table is continuous, while the block's delay is not. Around a
-step larger than 0.5 ps, the model is therefore pessimistic by up to the
-step, over the interval that brackets it (at most 0.04 fF wide where the
-halving finished) and 0.02 fF beyond it on either side.
+step larger than 0.5 ps the model is therefore pessimistic by up to the
+step, over the narrow intervals that bracket it and 0.001 fF beyond them.
+A dip narrower than the 0.1 fF between timed loads and deeper than 0.1 ps
+would not be seen by the writer.
 
 The models carry no driver delay, derates, clock uncertainty or port budget,
 and the arcs are timed for an ideal transition at ``core_clk``, ``hclk`` and
@@ -311,9 +331,11 @@ interface, the command inputs included:
   168.96 fF);
 - the earliest and latest ``core_clk`` insertion.
 
-The output loads are fixed in advance. The writer's halving places index
-points only at binary fractions of its intervals, so none of the check's
-loads is an index point, and every one of them tests the interpolation.
+The output loads are fixed in advance. The writer places its index points at
+binary fractions of the drivers' intervals and 0.001 fF beside them, so none
+of the check's loads is an index point and every one of them tests the
+interpolation. Some of the loads that the writer times to bound an interval
+can fall on a check load, but they never become index points.
 
 A figure passes when the model is within 0.5 ps of the block and never on the
 optimistic side of it by more than 0.001 ps, the resolution of the
@@ -324,56 +346,70 @@ neither an arc nor a stated reason, an arc on one side only and a line of the
 block's figures that cannot be read all fail.
 
 The figures of the last run (R10 database, hand-off views rewritten by flow
-commit a5972e1) are listed below, as the model less the block. Every one of
-the 436 port bits was covered: 1,661 arcs (port, clock, kind and transition)
-and 13,981 figures per corner, of which 1,219 are setup and hold
-requirements and 12,760 are clock-to-output figures at 29 loads. The
-previous run (flow commit 5344ca9, seven loads) is shown for comparison.
+commit 778cd74, whose writer is that of 3573e49) are listed below, as the
+model less the block. Every one of the 436 port bits was covered: 1,661 arcs
+(port, clock, kind and transition) and 13,981 figures per corner, of which
+1,219 are setup and hold requirements and 12,760 are clock-to-output figures
+at 29 loads. The previous run (flow commit a5972e1, indexed by full timing
+updates of the block) is shown for comparison.
 
 .. table::
 
    ===========================  ================  ================  ================  ================
-   Figures                      SS                FF                SS, 5344ca9       FF, 5344ca9
+   Figures                      SS                FF                SS, a5972e1       FF, a5972e1
    ===========================  ================  ================  ================  ================
    setup (611), hold (608)      0.000 ps          0.000 ps          0.000 ps          0.000 ps
    ``core_clk`` insertion       0.000 ps          0.000 ps          0.000 ps          0.000 ps
-   late, other outputs          +0.095 to +0.220  +0.082 to +0.184  -0.332 to +1.053  -0.331 to +1.048
-   early, other outputs         -0.226 to -0.069  -0.228 to -0.094  -1.113 to +0.278  -1.098 to +0.263
-   late, ``scan_out``           -0.330 to +3.725  +0.057 to +1.722  (in the above)    (in the above)
-   early, ``scan_out``          -2.181 to +2.867  -1.701 to +0.178  (in the above)    (in the above)
-   late at 10 fF (220)          +0.095 to +0.629  +0.095 to +0.256  -0.004 to +0.166  -0.003 to +0.115
-   early at 10 fF (220)         -0.570 to -0.071  -0.322 to -0.097  -0.267 to +0.002  -0.159 to +0.002
-   output figures failed        137 of 12,760     46 of 12,760      197 of 3,080      196 of 3,080
-   of them optimistic           18                3                 not counted       not counted
+   late, other outputs          +0.100 to +0.242  +0.100 to +0.173  +0.095 to +0.220  +0.082 to +0.184
+   early, other outputs         -0.245 to -0.100  -0.228 to -0.100  -0.226 to -0.069  -0.228 to -0.094
+   late, ``scan_out``           +0.100 to +0.209  +0.099 to +0.234  -0.330 to +3.725  +0.057 to +1.722
+   early, ``scan_out``          -0.238 to -0.100  -0.236 to -0.100  -2.181 to +2.867  -1.701 to +0.178
+   late at 10 fF (220)          +0.101 to +0.192  +0.100 to +0.168  +0.095 to +0.629  +0.095 to +0.256
+   early at 10 fF (220)         -0.176 to -0.101  -0.169 to -0.100  -0.570 to -0.071  -0.322 to -0.097
+   output figures failed        0 of 12,760       0 of 12,760       137 of 12,760     46 of 12,760
+   of them optimistic           0                 0                 18                3
    ===========================  ================  ================  ================  ================
 
-The check therefore still fails at both corners, and the models are not yet
-fit for a chip's sign-off. The pair reads without a warning, and the input
-arcs and the insertion agree exactly. Every output other than the eight
-``scan_out`` bits passes at every load, at both corners. Every failure is
-on a ``scan_out`` bit (928 figures per corner), whose delay jitters and
-steps as section 9.1 describes. The halving ran out of its 100 passes with
-five outputs still open at SS (113 intervals) and three at FF (47
-intervals). Where several jumps lie in one interval, neither the bound for
-an open interval nor the single-step bound holds. Which of the failing
-figures lie in open intervals has not been read out. The worst optimistic
-figures are these:
+The check passes at both corners, and every step of ``make handoff`` passed in
+that run. The pair reads without a warning, the input arcs and the insertion
+agree exactly, and every output, the eight ``scan_out`` bits included, lies
+between 0.099 and 0.245 ps on the safe side of the block at every one of the
+check's loads. The output stages agreed with the block within 0.0072 ps at the
+7 driver loads and within 0.0036 ps at the 29 check loads, at both corners.
+The writer logged the following:
 
 .. code-block:: text
 
-   early  scan_out[5]  rise  153.600 fF  model - block  +2.867 ps  (SS)
-   early  scan_out[5]  rise  107.520 fF                 +2.048 ps  (SS)
-   late   scan_out[1]  fall  168.960 fF                 -0.330 ps  (SS)
-   early  scan_out[7]  fall   84.480 fF                 +0.178 ps  (FF)
+   SS  index: 250270 loads timed in 11766 passes of the output stages
+       late clock-to-output: largest move 4.0945 ps (scan_out[5] cell_rise
+       147.51422 to 147.51492 fF), 1480 runs of narrow intervals
+   FF  index: 229376 loads timed in 8316 passes of the output stages
+       late clock-to-output: largest move 2.5156 ps (res_tdata[7] cell_fall
+       53.56125 to 53.56195 fF), 812 runs of narrow intervals
 
-The writer took 1,299 s at SS and 1,337 s at FF, run side by side with four
-threads each. Each compares its output-net SPEF with the whole file at
-168.96 fF and finds no difference.
+The tables hold 16 to 3,110 points, and the model files are 1.2 MB (FF)
+and 1.7 MB (SS) each. The writers took 1,459 s (SS) and 1,417 s (FF), side
+by side with four threads each on a machine shared with an 8-thread router,
+against 1,299 s and 1,337 s before.
+
+The check was shown to fail on a bad input. The SS late model of a scratch
+run (flow commit 5a74df9) with the ``scan_out[3]`` ``cell_rise`` table moved
+1 ps down, and so optimistic, gave the following, with every one of the 29
+``scan_out[3]`` rise figures optimistic by 0.875 to 0.900 ps:
+
+.. code-block:: text
+
+   FAIL  late            scan_out[3]    core_clk rise  13.440 fF   470.9990   470.0993      -0.9  optimistic
+   FAIL  late clock-to-output        6380      29       -0.9      0.242   scan_out[3] rise 13.440 / res_tdata[62] rise 19.200
+   model SS: 11 failed
 
 The check does not cover the following, and no figure above rests on them:
 
 - every load other than the check's 29, where the model rests on the
-  writer's bound alone (the halving's own midpoints are not compared);
+  writer's bound alone, which it times at least every 0.1 fF on the output
+  stages (a dip narrower than that and deeper than 0.1 ps would be missed);
+- inside the narrow intervals around a step, where the model is
+  pessimistic by up to the step (5.2 ps at most, on ``scan_out[6]``);
 - loads below 1.44 fF and above 184.32 fF, where OpenSTA extrapolates the
   first or last interval;
 - the output transition tables, which are built the same way but never
