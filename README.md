@@ -32,18 +32,32 @@ is open, `signoff run --release` has not been run.
 
 ## Release 1.1, in progress
 
-Release 1.1 (issue 17) is not signed off. Its flow changes have landed: the
-final clock report judges 350 ps of insertion and 80 ps of skew at SS and FF
-and fails on a miss, one buffer drives the trunk gate, and late leaves get
-branches of their own. On the development run R11 (flow `0d0f52c`, not a
-release run) core insertion at SS is 334.1 ps and skew 54.0 ps, extracted,
-but R11's routed ECO ended with 112 router violations, so it was not signed
-off ([runs/r11_clock_tail.rst](runs/r11_clock_tail.rst)). The insertion row
-stays in `signoff/pending` until a release run of one commit repeats it.
-The early and late Liberty pairs are written, and their check fails on
-`scan_out` clock-to-output figures (137 of 12,760 at SS, 46 at FF; section 9
-of the integration notes). `runs/signoff.csv` still holds R9's figures. The
-release run of release 1.1 has not been made.
+Release 1.1 (issue 17) is not signed off, and its release run has not been
+made. Its flow changes have landed: the final clock report judges 350 ps of
+insertion and 80 ps of skew at SS and FF and fails on a miss, one buffer
+drives the trunk gate, and late leaves get branches of their own. On the
+development run R11 (flow `0d0f52c`, not a release run) core insertion at
+SS is 334.1 ps and skew 54.0 ps, extracted
+([runs/r11_clock_tail.rst](runs/r11_clock_tail.rst)).
+
+R11's routed ECO ended with 112 router violations, because the router
+stalls once it is restarted in the same session after DRT-1231. A new
+stage after the ECO (`6_5_route_repair`, flow `8c90599`) reroutes every net
+within 0.5 um of a violation, with each router run in a process of its own
+([runs/r11_route_repair.rst](runs/r11_route_repair.rst)). On R11's
+database (run R11d) it took the route from 112 violations to 0 in two
+router runs, the first of which the router stopped with DRT-1231. The
+final stage of R11d gives setup +3.4 ps at SS, hold +3.1 ps at FF,
+insertion 334.1 ps at SS and 244.0 ps at FF, and skew 54.1 ps, and its
+clock report passes every limit. R11d is a development run from R10's
+placement, not a release run.
+
+The early and late Liberty pairs are written per corner, and their check
+now passes on every port bit at SS and FF on R10's database (0 of 12,760
+clock-to-output figures off by more than 0.5 ps or optimistic, flow
+`778cd74`; section 9 of the integration notes). The insertion row stays in
+`signoff/pending`, and `runs/signoff.csv` still holds R9's figures, until a
+run of the release flow is routed clean and recorded.
 
 ## Targets
 
@@ -89,26 +103,25 @@ the scan netlist at 54% and 1.5:1, which the floorplan check holds.
 ## Open items
 
 Each miss of the project's own checks has a row in `signoff/pending`
-without a colon; no sign-off check fails or is open. In short:
+without a colon; on R10 no sign-off check failed or was open. In short:
 
-- Insertion at SS: 364.0 ps (R10; best 362.7 ps in R5) against 350 ps,
-  after three attempts (R4b's trunk branch, R5's wire model and delay
-  buffers ahead of the leaf drivers, R6's gate groups). The latest sinks sit
-  behind long leaf nets at the die's edges; in R10 the latest is
-  `u_loader/wr_data[68]_reg`, one of two registers on an ICGx1 clone of the
-  loader's beat gate, which the leaf balance cannot move to an earlier tap
-  within its reach.
-- Setup closes at +6.7 ps after the routed ECO. The palette sort queue's
-  pointer fanout (a 4:1 select of a 280-bit entry), the worst path of R7 to
-  R9, is unchanged in the frozen RTL.
-- The routed ECO's cell-adding part finished for the first time in R10
-  (35 delay cells, 596 nets rerouted, 0 violations, 3,769 s for the whole
-  stage); its router runs over the whole die, and an earlier attempt on R7
-  with 1,724 rerouted nets was stopped after 5,174 violations in the first
-  pass.
-- The Liberty models carry only the latest clock-to-output of each output,
-  so a chip's hold check on the outputs is optimistic by up to 25.6 ps at SS
-  and 14.2 ps at FF (R10's sample outputs).
+- Insertion at SS: 364.0 ps on the release run R10 (best 362.7 ps in R5)
+  against 350 ps. The fourth attempt (one trunk buffer, branches for late
+  leaves) gives 334.1 ps on the development runs R11 and R11d, but no
+  release run has repeated it yet, so the row stays in `signoff/pending`.
+- Setup closes at +6.7 ps on R10 and +3.4 ps on R11d after the routed ECO.
+  The palette sort queue's pointer fanout (a 4:1 select of a 280-bit entry),
+  the worst path of R7 to R9, is unchanged in the frozen RTL.
+- The routed ECO's router still restarts in its own session after DRT-1231
+  and can stall there (R11: 112 violations). The route repair stage after
+  it cleans that up, but each of its stops on DRT-1231 costs a whole router
+  run of about 55 minutes.
+- The release run of release 1.1 (`make signoff` and `make handoff` from a
+  clean checkout of one commit, then `signoff run --release`) has not been
+  made, and the hand-off views have not been written from R11d.
+- Nine free registers of `u_ahb` land about 20 ps after the median at the
+  clock tree stage, and the trim of the tree builder's delay buffers does
+  not remove one; the cause was not found. No limit is missed by it.
 - Two drawn mutants survive that change no output: the rank-cost table's
   `read_offset >= 70` with bit 0 inverted (70 is even) and one term of a
   formatter word gate's enable that another term implies (a formal proof
