@@ -103,6 +103,11 @@ of R11d is ``images/r11d_routed.png``.
   release run with both stops as here takes about 1 h 50 min more than R10.
 - R11d is a development run (R11's stages up to the ECO, from R10's
   placement), so it is not the release run of release 1.1.
+- The sign-off command on R11d (without ``--record`` kept, since the run
+  does not close the release) passed 27 checks and failed ``clocks``: 9 of
+  22,641 register clock pins over 60 ps at TT, worst 71.2 ps at
+  ``u_index_control/done_cost_y[3]_reg/CLK``. Setup slack was +3.4 ps and
+  hold slack +3.1 ps in its own figures.
 - The hand-off views, the scan shift simulation, the four-state reset check,
   the floorplan check and the power ratios were not run on R11d.
 - The nine free registers of ``u_ahb`` still land about 20 ps after the

@@ -49,8 +49,12 @@ database (run R11d) it took the route from 112 violations to 0 in two
 router runs, the first of which the router stopped with DRT-1231. The
 final stage of R11d gives setup +3.4 ps at SS, hold +3.1 ps at FF,
 insertion 334.1 ps at SS and 244.0 ps at FF, and skew 54.1 ps, and its
-clock report passes every limit. R11d is a development run from R10's
-placement, not a release run.
+clock report passes every limit. The sign-off command on R11d (not a
+release run, and not recorded) passes 27 checks and fails `clocks`: 9 of
+22,641 register clock pins are over the 60 ps slew limit at TT (worst
+71.2 ps at `u_index_control/done_cost_y[3]_reg/CLK`), a miss that release
+1.0 did not have. It stands in `signoff/pending`. R11d is a development run
+from R10's placement, not a release run.
 
 The early and late Liberty pairs are written per corner, and their check
 now passes on every port bit at SS and FF on R10's database (0 of 12,760
@@ -103,7 +107,8 @@ the scan netlist at 54% and 1.5:1, which the floorplan check holds.
 ## Open items
 
 Each miss of the project's own checks has a row in `signoff/pending`
-without a colon; on R10 no sign-off check failed or was open. In short:
+without a colon; on R10 no sign-off check failed or was open, and on R11d `clocks` fails.
+In short:
 
 - Insertion at SS: 364.0 ps on the release run R10 (best 362.7 ps in R5)
   against 350 ps. The fourth attempt (one trunk buffer, branches for late
@@ -119,6 +124,8 @@ without a colon; on R10 no sign-off check failed or was open. In short:
 - The release run of release 1.1 (`make signoff` and `make handoff` from a
   clean checkout of one commit, then `signoff run --release`) has not been
   made, and the hand-off views have not been written from R11d.
+- Clock pin slew at TT on R11d: 71.2 ps on 9 register clock pins against
+  60 ps (`clocks`), from the release 1.1 tree; the cause has not been read.
 - Nine free registers of `u_ahb` land about 20 ps after the median at the
   clock tree stage, and the trim of the tree builder's delay buffers does
   not remove one; the cause was not found. No limit is missed by it.
