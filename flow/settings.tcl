@@ -201,8 +201,8 @@ set trunk_gate_master           ICGx5_ASAP7_75t_SL
 # delay for each branch buffer (fit to 15 trial branches on run R10's tree,
 # 4.4 ps early on average), and a leaf still late is branched again with the
 # error of the last prediction. Each branch loads its tap, so a tap takes
-# only a few (run R11a: eight on one level-3 buffer took its delay from
-# 40.7 to 47.0 ps for a whole eighth of the tree).
+# only a few (run R11a: a level-3 buffer that went from 4 to 12 loads took
+# its delay from 40.7 to 47.0 ps for a whole eighth of the tree).
 set late_leaf_window            20
 set late_leaf_lead              0
 set late_leaf_rounds            3
