@@ -436,6 +436,110 @@ proc branch_late_leaves {label} {
     [lindex $arrivals end]]
 }
 
+# ------------------------------------------------------------------------------
+# Register leaves
+# ------------------------------------------------------------------------------
+
+# A list of register clock pins is cut at the widest gap between them, along
+# the longer side of their box, until each part fits the span (width plus
+# height, database units)
+proc pin_point {pin} {
+  return [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+}
+
+proc spatial_parts {pins span} {
+  if {[llength $pins] < 2} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins {lindex [pin_point $pin] 0}]
+  set ys [lmap pin $pins {lindex [pin_point $pin] 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span} {
+    return [list $pins]
+  }
+  set axis  [expr {$width >= $height ? 0 : 1}]
+  set keyed [lsort -integer -index 1 [lmap pin $pins {list $pin [lindex [pin_point $pin] $axis]}]]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $keyed]} {incr index} {
+    set gap [expr {[lindex $keyed $index 1] - [lindex $keyed [expr {$index - 1}] 1]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [concat \
+    [spatial_parts [lmap item [lrange $keyed 0 [expr {$cut - 1}]] {lindex $item 0}] $span] \
+    [spatial_parts [lmap item [lrange $keyed $cut end] {lindex $item 0}] $span]]
+}
+
+# Register clock pins of core_clk below a trunk gate that a tree buffer drives
+# directly, by net
+proc register_leaf_nets {} {
+  global trunk_gates
+  set nets [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clocks [get_property $pin clocks]
+    set iterm  [sta::sta_to_db_pin $pin]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "core_clk" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net    [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+      continue
+    }
+    if {[lsearch -exact $trunk_gates [clock_branch_head $net]] >= 0} {
+      dict lappend nets [$net getName] $pin
+    }
+  }
+  return $nets
+}
+
+# The tree builder clusters up to its cluster size within its diameter, so
+# a leaf buffer can drive its registers across 80 um and more (width plus
+# height). Such a leaf is cut until each part fits the span, and each part
+# gets a copy of the leaf buffer on the same parent, at the part's centre;
+# other loads of the leaf stay on the first part. On run R12's tree at TT on
+# the placement estimate, 30 registers over 79.3 um on one BUFx16f took
+# 47.7 ps of slew, and every leaf of 60 um or less 36.6 ps or less.
+set register_split 0
+dict for {name pins} [register_leaf_nets] {
+  set parts [spatial_parts $pins [expr {round($register_leaf_span * $dbu)}]]
+  if {[llength $parts] == 1} {
+    continue
+  }
+  set net    [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  set parent [[$driver findITerm A] getNet]
+  foreach part $parts {
+    if {$part eq [lindex $parts 0]} {
+      set inst $driver
+    } else {
+      set inst     [odb::dbInst_create $block [$driver getMaster] register_clock_split_$register_split]
+      set part_net [odb::dbNet_create $block register_clock_split_${register_split}_clock]
+      $part_net setSigType CLOCK
+      [$inst findITerm A] connect $parent
+      [$inst findITerm Y] connect $part_net
+      foreach pin $part {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      incr register_split
+    }
+    set xs [lmap pin $part {lindex [pin_point $pin] 0}]
+    set ys [lmap pin $part {lindex [pin_point $pin] 1}]
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setPlacementStatus PLACED
+  }
+  puts "register leaf $name: [llength $pins] registers in [llength $parts] parts, one driver each"
+}
+puts "register leaves: $register_split drivers added"
+estimate_parasitics -placement
+
 set late_branch_master [$db findMaster $late_branch_buffer]
 set branches [dict create]
 set branch_index 0
@@ -481,13 +585,27 @@ proc clock_input {inst} {
 }
 
 # Every tree buffer lies above the clock gates, so each is a tap that a leaf
-# or an SRAM gate can hang on. A late leaf's branch serves that leaf alone.
+# or an SRAM gate can hang on, except a leaf buffer that drives registers: a
+# gate hung there lengthens the registers' net. On run R12's tree, a leaf of
+# 30 registers of u_index_control and u_cache with seven ICGx1 gates hung on
+# it, up to 40 um away, had 56.5 ps of slew at TT on the placement estimate;
+# on R11d, u_index_control/done_cost_y[3]_reg, one of those registers, had
+# 71.2 ps at TT in the sign-off command, against 60 ps. A late leaf's branch
+# serves that leaf alone.
+set register_nets [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL"} {
+    dict set register_nets [$net getName] 1
+  }
+}
 set taps {}
 foreach master [concat $tree_root_buffer $tree_buffers] {
   foreach cell [get_cells -quiet -filter "ref_name == $master"] {
     set inst [sta::sta_to_db_inst $cell]
     set net  [[$inst findITerm Y] getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ![string match late_clock_branch_* [$inst getName]]
+        && ![dict exists $register_nets [$net getName]]
         && [get_name [get_property [get_pins -of_objects $cell -filter "direction == output"] clocks]] eq $sram_clock} {
       lassign [$inst getLocation] x y
       lappend taps [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
@@ -627,43 +745,11 @@ while {[llength $free_pins] > 0} {
 }
 puts "free registers: $trimmed delay buffers of the tree builder taken out"
 
-# A free leaf whose registers lie far apart is cut at the widest gap between
-# them until each part fits the span. Each part gets a copy of the leaf driver
-# on the same parent, at the part's centre, so the branch keeps its depth. One
-# leaf of seven registers over 96 x 56 um (the hold counter and the reset
-# synchronizers) gave its far registers 79.7 ps of slew at TT (run R5),
-# against 60 ps.
-proc pin_point {pin} {
-  return [[[sta::sta_to_db_pin $pin] getInst] getLocation]
-}
-
-proc spatial_parts {pins span} {
-  if {[llength $pins] < 2} {
-    return [list $pins]
-  }
-  set xs [lmap pin $pins {lindex [pin_point $pin] 0}]
-  set ys [lmap pin $pins {lindex [pin_point $pin] 1}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $span} {
-    return [list $pins]
-  }
-  set axis  [expr {$width >= $height ? 0 : 1}]
-  set keyed [lsort -integer -index 1 [lmap pin $pins {list $pin [lindex [pin_point $pin] $axis]}]]
-  set cut 1
-  set widest -1
-  for {set index 1} {$index < [llength $keyed]} {incr index} {
-    set gap [expr {[lindex $keyed $index 1] - [lindex $keyed [expr {$index - 1}] 1]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set cut $index
-    }
-  }
-  return [concat \
-    [spatial_parts [lmap item [lrange $keyed 0 [expr {$cut - 1}]] {lindex $item 0}] $span] \
-    [spatial_parts [lmap item [lrange $keyed $cut end] {lindex $item 0}] $span]]
-}
-
+# A free leaf whose registers lie far apart is cut like a register leaf above
+# (spatial_parts), with its parts' drivers at their centres, so the branch
+# keeps its depth. One leaf of seven registers over 96 x 56 um (the hold
+# counter and the reset synchronizers) gave its far registers 79.7 ps of
+# slew at TT (run R5), against 60 ps.
 set free_split 0
 foreach {name pins} $free_groups {
   set parts [spatial_parts $pins [expr {round($free_leaf_span * $dbu)}]]

@@ -348,6 +348,38 @@ $(FLOW_DIR)/reports/6_final.clock.rpt: $(call flow_digest,6_final_clock,$(FLOW_D
 	cat $(FLOW_DIR)/reports/6_final.clock.SS.rpt $(FLOW_DIR)/reports/6_final.clock.FF.rpt > $@
 
 # ------------------------------------------------------------------------------
+# Clock slew read-out
+# ------------------------------------------------------------------------------
+
+# Worst slew at TT on each net into register clock pins, from an unpacked copy
+# of the kit's TT Liberty. The final stage is read with its extracted
+# parasitics, an earlier one with the placement estimate unless LEAF_SPEF
+# names its extraction (the detailed route's and the ECO's write one).
+LEAF_STAGE  ?= 6_final
+LEAF_SPEF   ?= $(if $(filter 6_final,$(LEAF_STAGE)),$(FLOW_DIR)/6_final.spef)
+LEAF_TT_DIR := $(FLOW_DIR)/lib_tt
+FLOW_TT_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+                  $(firstword $(sort $(wildcard $(FLOW_NLDM)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*)))))
+
+.PHONY: leaf-slew
+
+$(LEAF_TT_DIR)/.copied:
+	@mkdir -p $(LEAF_TT_DIR)
+	@for lib in $(FLOW_TT_LIBS); do \
+	  case $$lib in \
+	    *.gz) gunzip -c $$lib > $(LEAF_TT_DIR)/$$(basename $$lib .gz) ;; \
+	    *)    cp $$lib $(LEAF_TT_DIR)/ ;; \
+	  esac; \
+	done
+	@touch $@
+
+leaf-slew: $(FLOW_DIR)/$(LEAF_STAGE).odb $(LEAF_TT_DIR)/.copied $(LEAF_SPEF)
+	$(call flow_run,$(LEAF_STAGE)_leaf_slew,env LEAF_STAGE=$(LEAF_STAGE) LEAF_TT_LIBS=$(LEAF_TT_DIR) \
+	  LEAF_REPORT=$(FLOW_DIR)/reports/$(LEAF_STAGE).leaf_slew.rpt \
+	  $(if $(LEAF_SPEF),LEAF_SPEF=$(LEAF_SPEF)) $(call flow_openroad,leaf_slew))
+	@head -n 15 $(FLOW_DIR)/reports/$(LEAF_STAGE).leaf_slew.rpt
+
+# ------------------------------------------------------------------------------
 # Clock read-out
 # ------------------------------------------------------------------------------
 

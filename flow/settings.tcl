@@ -223,6 +223,10 @@ set free_delay_stages           24
 # gets one driver a part
 set free_leaf_span              40
 
+# A leaf buffer below a trunk gate whose registers span more than this (um,
+# width plus height) gets one driver a part
+set register_leaf_span          60
+
 # Leaf drivers outside the window around the median arrival move to a tap
 # that brings them at least the gain closer
 set balance_rounds              3
