@@ -535,7 +535,13 @@ is chosen by a predicted arrival of 22 ps for each branch buffer, and a leaf
 that is still late is branched again with the error of that prediction.
 Leaves that land more than 20 ps from
 the median register are moved to other taps below the same gate, and late
-leaves are branched once more after that. Leaves, and
+leaves are branched once more after that. A tap is a tree buffer that drives
+no register itself: seven clock gates hung on a leaf buffer of 30 registers
+stretched its net, and one of its registers took 71.2 ps of clock slew at
+TT against 60 ps (run R11d). A leaf buffer whose registers spread wider than
+60 um (width plus height) gets one driver for each part, on the same parent
+(run R12b: the worst register leaf from 47.7 to 35.6 ps at TT on the
+placement estimate). Leaves, and
 free registers, that still land more than 20 ps early get SLVT delay buffers
 ahead of their leaf driver, so that no delay buffer drives a register and the
 delay tracks the SLVT tree across corners. A delay stage that would land its

@@ -49,6 +49,8 @@ synthesis. Each run has a record in this folder.
    R11c  eef449e     0d0f52c            global route  -27.6      -415.2      --        0         --     17,032
    R11   eef449e     0d0f52c            routed ECO    +3.4       0           +6.6      0         112    17,032
    R11d  eef449e     8c90599            final         +3.4       0           +3.1      0         0      17,032
+   R12a  eef449e     7d240c1            clock tree    +9.8       0           --        --        --     17,032
+   R12b  eef449e     03749a3            global route  -17.8      -56.2       --        0         --     17,032
    ====  ==========  =================  ============  =========  ==========  ========  ========  =====  =========
 
 The RTL column gives the commit whose ``rtl/`` the run synthesized; P3 took
@@ -75,3 +77,4 @@ and ``constraints/`` match the scripts that ran.
 - R10 (release run of release 1.0 from a clean checkout: load-sized clock gates, output buffers at their pins, the routed ECO's reroute to a clean route, SIGNOFF PASS, hand-off views): ``r10_release.rst``; read-out of its late clock sinks: ``r10_clock_readout.rst``
 - R11a to R11 (one trunk buffer, late leaves on branches of their own, insertion 334.1 ps at SS; the ECO's route not clean): ``r11_clock_tail.rst``
 - R11d (route repair after the ECO, one router run a process, 112 violations to 0 on R11): ``r11_route_repair.rst``
+- R12a and R12b (clock pin slew of R11d read out: gates hung on a register leaf; taps that drive no register, register leaves split at 60 um): ``r12_register_leaves.rst``

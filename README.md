@@ -56,6 +56,28 @@ release run, and not recorded) passes 27 checks and fails `clocks`: 9 of
 1.0 did not have. It stands in `signoff/pending`. R11d is a development run
 from R10's placement, not a release run.
 
+The clock pin slew miss of R11d has been read out and fixed in the flow
+(`03749a3`, [runs/r12_register_leaves.rst](runs/r12_register_leaves.rst)):
+the leaf balance had hung seven clock gates on a leaf buffer that drives 30
+registers, which stretched their net, and three more leaf buffers drove
+their registers across 70 to 79 um. A leaf buffer that drives registers is
+no longer a tap, and one whose registers span more than 60 um gets a driver
+for each part. On the development run R12b the worst register clock pin
+at TT is 45.3 ps at global route on the placement estimate (R12a, the tree
+that R11d routed: 56.5 ps), with insertion 332.0 ps and skew 43.1 ps at SS
+on the same estimate. R12b's detailed route was still running when this
+was written, so its extracted figure and its sign-off run are not known.
+
+This machine runs the flow about twice as slowly as the one of R10 and
+R11 (synthesis 501 s against 244 s, the clock tree stage 2,255 s against
+869 s), and the development folders of R11d and R10 were not kept on it.
+At that speed a run from synthesis to the sign-off command takes about
+nine to eleven hours, longer than one working session. The release needs
+two such runs, one recorded with `--record` and then the release run from
+a clean checkout of the commit that holds that record, so the release run
+will span sessions, resumed stage by stage from its build folder, unless a
+faster machine serves.
+
 The early and late Liberty pairs are written per corner, and their check
 now passes on every port bit at SS and FF on R10's database (0 of 12,760
 clock-to-output figures off by more than 0.5 ps or optimistic, flow
@@ -125,7 +147,11 @@ In short:
   clean checkout of one commit, then `signoff run --release`) has not been
   made, and the hand-off views have not been written from R11d.
 - Clock pin slew at TT on R11d: 71.2 ps on 9 register clock pins against
-  60 ps (`clocks`), from the release 1.1 tree; the cause has not been read.
+  60 ps (`clocks`). The cause (clock gates hung on a register leaf) is
+  fixed in the flow at `03749a3`; on R12b the worst pin is 45.3 ps at TT
+  on the global-route estimate, but no routed, extracted run of that flow
+  has been judged by the sign-off command yet, so the row stays in
+  `signoff/pending`.
 - Nine free registers of `u_ahb` land about 20 ps after the median at the
   clock tree stage, and the trim of the tree builder's delay buffers does
   not remove one; the cause was not found. No limit is missed by it.
@@ -169,6 +195,11 @@ and placement), while the tests take about 10 to 16 minutes.
 abstract, netlists, SPEF, standalone SDC and Liberty models at SS and FF)
 into `build/handoff/` from the final database and checks each one; the
 integration notes list them.
+
+`make leaf-slew` (with `LEAF_STAGE` naming a stage, the final one by
+default) lists every net into register clock pins with its driver, loads,
+span and worst slew at TT, from the kit's TT Liberty; it is a read-out for
+finding the nets that set the clock pin slew, and judges nothing.
 
 `make picture` draws the final database offscreen and writes a 640-pixel
 palette copy, of which `runs/images/routed.png` is a copy.
