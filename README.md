@@ -189,7 +189,9 @@ scan, the quick placement (165 s) and the early run (its constraint items,
 458 s) follow one another; CI took 12 min 22 s on a clean clone of
 the release commit `8f97748` with an empty HOME on an otherwise idle
 machine (also 12 min 22 s on `171a0a9` beside the release run's synthesis
-and placement), while the tests take about 10 to 16 minutes.
+and placement), while the tests take about 10 to 16 minutes. On the slower
+machine of R12 it took 24 min 47 s on `5e5d3cc`, beside a detailed route
+on ten threads.
 
 `make handoff` writes every view that chip integration receives (GDS, LEF
 abstract, netlists, SPEF, standalone SDC and Liberty models at SS and FF)
