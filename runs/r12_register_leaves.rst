@@ -117,12 +117,30 @@ free registers of ``u_ahb``, within the 335 ps that the release plan sets
 for routing. Global route has 0 overflow, and setup at SS on its estimate
 after repair is -17.8 ps, TNS -56.2 ps (R11c: -27.6 ps, -415.2 ps).
 
+Detailed route (9,780 s on 10 threads) ends with 0 router violations.
+The flow's extracted timing on it gives setup at SS -28.5 ps (TNS -95.0 ps)
+and hold at FF -6.2 ps before the ECO (R10: -28.9 ps and -15.6 ps).
+``make leaf-slew`` on its extraction at TT (``LEAF_STAGE=6_3_detail_route``,
+``LEAF_SPEF`` its extracted parasitics) gives the worst register clock pin
+at 52.1 ps and no net over 60 ps::
+
+   # leaf_slew: 6_3_detail_route, TT, extracted (build/flow/6_3_detail_route.spef)
+   # 22641 register clock pins on 1634 nets
+   # slew ps  net                                        driver              loads  regs  span um  worst pin
+     52.1 u_cache\/g_entry\[4\].entry_clk_clone3     ICGx3_ASAP7_75t_SL     17    17     23.1  u_cache/g_entry[4].left_u_q[55]_reg/CLK
+     45.6 u_cache\/g_entry\[1\].entry_clk_clone3     ICGx3_ASAP7_75t_SL     17    17     21.9  u_cache/g_entry[1].left_y_q[40]_reg/CLK
+     45.4 u_sequencer\/first_beat_clk_clone6         ICGx5_ASAP7_75t_SL     20    20     28.2  u_sequencer/nbr_above_y[23]_reg/CLK
+
+The worst nets are clock gate groups; no register leaf buffer is among
+them. This is the flow's read-out on the detailed route, before the ECO
+and route repair; the sign-off command's ``clocks`` check on the final
+database decides the limit.
+
 5. Still open
 =============
 
-- R12b's detailed route, ECO, route repair and final stage had not ended
-  when this record was written; the slew at TT on extracted wires is not
-  measured yet, and the sign-off command has not run on R12b.
+- R12b's ECO, route repair and final stage had not ended when this record
+  was written, and the sign-off command has not run on R12b.
 - This machine runs the flow about twice as slowly as the one of R10 and
   R11 (synthesis 501 s against 244 s, global placement 1,424 s against
   732 s, clock tree 2,255 s against 869 s).

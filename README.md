@@ -65,8 +65,11 @@ no longer a tap, and one whose registers span more than 60 um gets a driver
 for each part. On the development run R12b the worst register clock pin
 at TT is 45.3 ps at global route on the placement estimate (R12a, the tree
 that R11d routed: 56.5 ps), with insertion 332.0 ps and skew 43.1 ps at SS
-on the same estimate. R12b's detailed route was still running when this
-was written, so its extracted figure and its sign-off run are not known.
+on the same estimate. R12b's detailed route ends with 0 router violations,
+and on its extracted parasitics at TT the worst register clock pin is
+52.1 ps (a clock gate group in `u_cache`), no net over 60 ps (`make
+leaf-slew`, before the ECO). Its ECO, route repair, final stage and
+sign-off run had not ended when this was written.
 
 This machine runs the flow about twice as slowly as the one of R10 and
 R11 (synthesis 501 s against 244 s, the clock tree stage 2,255 s against
@@ -149,8 +152,9 @@ In short:
 - Clock pin slew at TT on R11d: 71.2 ps on 9 register clock pins against
   60 ps (`clocks`). The cause (clock gates hung on a register leaf) is
   fixed in the flow at `03749a3`; on R12b the worst pin is 45.3 ps at TT
-  on the global-route estimate, but no routed, extracted run of that flow
-  has been judged by the sign-off command yet, so the row stays in
+  on the global-route estimate and 52.1 ps on the detailed route's
+  extraction (flow read-out), but no final database of that flow has been
+  judged by the sign-off command yet, so the row stays in
   `signoff/pending`.
 - Nine free registers of `u_ahb` land about 20 ps after the median at the
   clock tree stage, and the trim of the tree builder's delay buffers does
