@@ -26,6 +26,13 @@ folder from synthesis.
   from ``7d240c1`` only in ``flow/settings.tcl``, by a setting that only the
   clock tree stage reads, and their outputs were kept (a development build).
 
+A clean clone of ``59a9581`` (flow as ``03749a3``), built with ``make cts``
+in an empty build folder on this machine, repeats R12b byte for byte from
+synthesis through the clock tree stage: the SHA-256 of the synthesis
+netlist and of every database from the floorplan to ``6_1_cts.odb`` equals
+R12b's. So the stages that R12b kept from ``7d240c1`` are the ones that a
+clean build of ``03749a3`` makes.
+
 The read-out is ``make leaf-slew`` (``flow/leaf_slew.tcl``): for each net
 into register clock pins, its driver, its loads, the span of its loads
 (width plus height) and the worst slew at its register clock pins at TT,
