@@ -143,11 +143,63 @@ them. This is the flow's read-out on the detailed route, before the ECO
 and route repair; the sign-off command's ``clocks`` check on the final
 database decides the limit.
 
-5. Still open
+5. ECO, final stage and sign-off run
+====================================
+
+The routed ECO (5,970 s) swapped 184 cells' threshold voltage (164 for
+hold) and added 60 hold buffers, rerouted 425 nets, and its router went from
+727 violations to 21, 12 and 0 without a DRT-1231 stop. The route repair
+stage found 0 violations in the ECO's report and passed the database on in
+24 s; the final stage took 373 s and the GDS 71 s.
+
+.. table::
+
+   ===============================  ==============  ==============
+   Figure                           Before the ECO  Final
+   ===============================  ==============  ==============
+   Setup at SS (ps)                 -28.5           +3.8
+   TNS at SS (ps)                   -95.0           0
+   Hold at SS (ps)                  +0.1            +25.7
+   Hold at FF (ps)                  -6.2            +7.7
+   Router violations                0               0
+   ===============================  ==============  ==============
+
+The final clock report (``make final-clock-report``, extracted) passes every
+limit:
+
+.. table::
+
+   ====================================  ==========  ==========  ==========  ==========
+   Corner, core_clk, every sink          Min (ps)    Max (ps)    Mean (ps)   Skew (ps)
+   ====================================  ==========  ==========  ==========  ==========
+   SS (22,573 sinks)                     280.5       328.2       303.8       47.7
+   FF                                    187.4       232.2       208.2       44.8
+   ====================================  ==========  ==========  ==========  ==========
+
+The latest sink at SS is ``u_rank_table/entry[532]_reg/CLK`` (328.2 ps), 21.8 ps
+inside the 350 ps limit; at FF ``u_rank_table/entry[1567]_reg/CLK``
+(232.2 ps). The SLVT share is 15.8% of 127,534 cells.
+
+The sign-off command on R12b's final database (``signoff run
+signoff/madoc_pal.toml -j 8 --record``, 4,051 s, with both rows of the
+pending list still in place) passed 27 checks and failed one, ``clocks``,
+on its item ``pending/slew/*`` alone: "nothing fails under the pending row
+madoc_pal:clocks:slew/*: remove the row". Its slew items give 52.082 ps at
+TT at ``u_cache/g_entry[4].left_u_q[55]_reg/CLK``, 0 of 22,641 register
+clock pins over 60 ps. Its own figures: setup +3.781 ps at SS, hold
++25.7 ps at SS, +16.6 ps at TT and +7.8 ps at FF, core port skew 22.5 ps
+at SS against 55.6 ps, IR drop 2.20% on VDD, power 46.27 mW at TT on the
+workload. It wrote its 14 recorded figures to ``runs/signoff.csv``. Both
+rows were then taken out of the pending list: the slew row as the command
+asks, and the insertion row because the final clock report passes at SS
+and FF on a clean route. The layout picture is ``images/r12b_routed.png``.
+
+6. Still open
 =============
 
-- R12b's ECO, route repair and final stage had not ended when this record
-  was written, and the sign-off command has not run on R12b.
+- R12b is a development run (its stages before the clock tree were kept
+  from ``7d240c1``, although a clean clone repeats them byte for byte), so
+  it is not the release run of release 1.1.
 - This machine runs the flow about twice as slowly as the one of R10 and
   R11 (synthesis 501 s against 244 s, global placement 1,424 s against
   732 s, clock tree 2,255 s against 869 s).

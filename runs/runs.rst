@@ -14,10 +14,10 @@ Every run of the flow that decided something is listed below, failed ones too.
 Timing is setup at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty. Up to
 P5 it comes from estimated placement parasitics and ideal clocks, so it is an
 estimate; C1, C2 and R3a have a built tree and placement or global-route
-parasitics, and R1 to R10 extracted parasitics (R4b:
-global-route parasitics). Hold is before the clock tree and before hold repair up to P5,
+parasitics, and R1 to R12b extracted parasitics (R4b, R11c: global-route
+parasitics; R11b, R12a: placement parasitics at the clock tree stage). Hold is before the clock tree and before hold repair up to P5,
 and at FF after repair from C1 on (R3a: at the clock-tree stage, on scan shift
-paths; R9 and R10: the sign-off run's FF figure). Overflow is that of the global route. Area is standard-cell area after
+paths; R9, R10 and R12b: the sign-off run's FF figure). Overflow is that of the global route. Area is standard-cell area after
 synthesis. Each run has a record in this folder.
 
 .. table::
@@ -50,7 +50,7 @@ synthesis. Each run has a record in this folder.
    R11   eef449e     0d0f52c            routed ECO    +3.4       0           +6.6      0         112    17,032
    R11d  eef449e     8c90599            final         +3.4       0           +3.1      0         0      17,032
    R12a  eef449e     7d240c1            clock tree    +9.8       0           --        --        --     17,032
-   R12b  eef449e     03749a3            global route  -17.8      -56.2       --        0         --     17,032
+   R12b  eef449e     03749a3            final         +3.8       0           +7.8      0         0      17,032
    ====  ==========  =================  ============  =========  ==========  ========  ========  =====  =========
 
 The RTL column gives the commit whose ``rtl/`` the run synthesized; P3 took
@@ -77,4 +77,4 @@ and ``constraints/`` match the scripts that ran.
 - R10 (release run of release 1.0 from a clean checkout: load-sized clock gates, output buffers at their pins, the routed ECO's reroute to a clean route, SIGNOFF PASS, hand-off views): ``r10_release.rst``; read-out of its late clock sinks: ``r10_clock_readout.rst``
 - R11a to R11 (one trunk buffer, late leaves on branches of their own, insertion 334.1 ps at SS; the ECO's route not clean): ``r11_clock_tail.rst``
 - R11d (route repair after the ECO, one router run a process, 112 violations to 0 on R11): ``r11_route_repair.rst``
-- R12a and R12b (clock pin slew of R11d read out: gates hung on a register leaf; taps that drive no register, register leaves split at 60 um): ``r12_register_leaves.rst``
+- R12a and R12b (clock pin slew of R11d read out: gates hung on a register leaf; taps that drive no register, register leaves split at 60 um; R12b routed, recorded, 328.2 ps of insertion at SS): ``r12_register_leaves.rst``
