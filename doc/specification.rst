@@ -541,7 +541,8 @@ stretched its net, and one of its registers took 71.2 ps of clock slew at
 TT against 60 ps (run R11d). A leaf buffer whose registers spread wider than
 60 um (width plus height) gets one driver for each part, on the same parent
 (run R12b: the worst register leaf from 47.7 to 35.6 ps at TT on the
-placement estimate). Leaves, and
+placement estimate; on R12b's final extraction the worst register clock
+pin is 52.1 ps at TT, behind a clock gate). Leaves, and
 free registers, that still land more than 20 ps early get SLVT delay buffers
 ahead of their leaf driver, so that no delay buffer drives a register and the
 delay tracks the SLVT tree across corners. A delay stage that would land its

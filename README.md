@@ -192,7 +192,8 @@ the release commit `8f97748` with an empty HOME on an otherwise idle
 machine (also 12 min 22 s on `171a0a9` beside the release run's synthesis
 and placement), while the tests take about 10 to 16 minutes. On the slower
 machine of R12 it took 24 min 47 s on `5e5d3cc`, beside a detailed route
-on ten threads.
+on ten threads, and 24 min 25 s on `cb51fec`, beside the release run's
+synthesis and floorplan.
 
 `make handoff` writes every view that chip integration receives (GDS, LEF
 abstract, netlists, SPEF, standalone SDC and Liberty models at SS and FF)
