@@ -77,4 +77,5 @@ and ``constraints/`` match the scripts that ran.
 - R10 (release run of release 1.0 from a clean checkout: load-sized clock gates, output buffers at their pins, the routed ECO's reroute to a clean route, SIGNOFF PASS, hand-off views): ``r10_release.rst``; read-out of its late clock sinks: ``r10_clock_readout.rst``
 - R11a to R11 (one trunk buffer, late leaves on branches of their own, insertion 334.1 ps at SS; the ECO's route not clean): ``r11_clock_tail.rst``
 - R11d (route repair after the ECO, one router run a process, 112 violations to 0 on R11): ``r11_route_repair.rst``
+- R13 (release run of release 1.1 from a clean clone of ``7f678b3``, in progress): ``r13_release.rst``
 - R12a and R12b (clock pin slew of R11d read out: gates hung on a register leaf; taps that drive no register, register leaves split at 60 um; R12b routed, recorded, 328.2 ps of insertion at SS): ``r12_register_leaves.rst``
