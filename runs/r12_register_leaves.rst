@@ -192,7 +192,10 @@ at SS against 55.6 ps, IR drop 2.20% on VDD, power 46.27 mW at TT on the
 workload. It wrote its 14 recorded figures to ``runs/signoff.csv``. Both
 rows were then taken out of the pending list: the slew row as the command
 asks, and the insertion row because the final clock report passes at SS
-and FF on a clean route. The layout picture is ``images/r12b_routed.png``.
+and FF on a clean route. The command was then run again on R12b with the
+empty pending list (``--out build/signoff_empty``, 3,862 s) and gave SIGNOFF
+PASS: 29 passed, ``record`` 16 of 16 against the renewed file. The layout
+picture is ``images/r12b_routed.png``.
 
 6. Still open
 =============

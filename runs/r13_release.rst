@@ -37,8 +37,10 @@ because the stage inputs are the same.
    resize, detail      161, 106    same databases
    maps                67
    scan stitch         24          same database
+   clock tree          2,433       same database
+   clock reports       94, 81      SS, FF
    ==================  ==========  ======================================
 
-The clock tree stage was running when this record was written. The rest of
+Global route was running when this record was written. The rest of
 the flow, the sign-off command, the project's own checks, the hand-off
 views and the ``--release`` run have not run yet.

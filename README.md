@@ -71,7 +71,11 @@ extracted database:
   corner).
 
 The release commit `7f678b3` holds that record and an empty pending list.
-The sign-off command has not been run on R12b with the empty list.
+Run again on R12b with that empty list (`signoff run
+signoff/madoc_pal.toml -j 8 --out build/signoff_empty`, 3,862 s), the
+sign-off command gives SIGNOFF PASS: 29 passed, `record` 16 of 16 against
+the renewed file. R12b is a development run, so this does not sign off the
+release.
 
 The release run is a clean clone of `7f678b3` with an empty build folder,
 running `make signoff THREADS=8` and then `make handoff` and `signoff run
@@ -82,7 +86,8 @@ sign-off command takes about nine to eleven hours, longer than one working
 session. The release run therefore spans sessions, resumed stage by stage
 from its build folder; its stages rerun only when their inputs' content
 changes. It started at the release commit and had not ended when this was
-written. Until it passes, release 1.1 is not signed off, and the
+written; through the clock tree stage each of its outputs has the same
+SHA-256 as R12b's ([runs/r13_release.rst](runs/r13_release.rst)). Until it passes, release 1.1 is not signed off, and the
 specification's measured figures, the integration notes' insertion table
 and views, and two rows of the design review still give release 1.0's.
 
@@ -120,9 +125,9 @@ database. Release 1.0's figures from R10 are in
 | Four-state reset check (Icarus) | no unknown control output | 24 of 24 checks | R12b, `make reset-x` | met |
 | Final netlist equal to the synthesized one | proved | 6 of 6 items | R12b, `equiv` | met |
 | Final netlist against the RTL | proved | 7 of 7 items; 441 of 69,369 compare points rest on 20,000 random cycles | R12b, `rtl` | met |
-| Figures against `runs/signoff.csv` | within 2% | not compared: R12b wrote the file (`--record`); the release run compares against it | R12b, `record` | open until the release run |
+| Figures against `runs/signoff.csv` | within 2% | 16 of 16 on R12b's second run, against the file that its first run wrote (`--record`); the release run compares a clean build against it | R12b, `record` | met on R12b; the release run is open |
 | Hand-off views | written and checked | every view; early and late Liberty arcs within 0.5 ps of the block and never optimistic at SS and FF | R12b, `make handoff` | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, `clocks` failed only because its pending slew row had nothing left under it; the row was then removed, and the command has not run with the empty list | R12b | open until the release run |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS with the empty pending list (29 passed); the recorded run before it failed `clocks` only because its pending slew row had nothing left under it | R12b | met on R12b; the release run is open |
 | Placed cells, planned size | 50,000 | 127,534 cells in the final database (117,910 without buffers and ties, `size`) | R12b | over plan, see below |
 
 The planned size of about 50,000 placed cells does not hold: synthesis at the
