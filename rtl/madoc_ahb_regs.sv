@@ -59,16 +59,16 @@ module madoc_ahb_regs (
   // AHB front end (hclk)
   // ==========================================================================
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     FRONT_IDLE,
     FRONT_CHECK,
     FRONT_WAIT,
-    FRONT_ERROR
+    FRONT_ERROR,
+    FRONT_ERROR_END
   } front_state_t;
 
   front_state_t front_q;
   logic         ready_q;
-  logic         resp_q;
   logic [31:0]  hrdata_q;
   logic [11:0]  addr_q;
   logic         write_q;
@@ -77,8 +77,10 @@ module madoc_ahb_regs (
   logic [15:0]  wdata_q;
   logic         req_q;
   logic         ack_seen;
-  logic         core_down;
+  logic         armed_seen;
+  logic         core_down_q;
   logic         front_handshake_rst;
+  logic         front_open;
   logic         take;
   logic         low_word;
   logic         table_word;
@@ -87,11 +89,17 @@ module madoc_ahb_regs (
   logic         core_error_q;
   logic [31:0]  core_rdata_q;
 
+  // The core reset synchronizer asserts asynchronously, so its output is
+  // taken into one register before any decision of the front end uses it.
+  always_ff @(posedge hclk) begin
+    core_down_q <= ~hclk_core_rst_n;
+  end
+
   // hresetn is released synchronously to hclk, so it resets the front end
-  // directly and a transfer in the first cycle after it is served.
-  assign core_down           = ~hclk_core_rst_n;
-  assign front_handshake_rst = ~hresetn | core_down;
-  assign take                = (front_q == FRONT_IDLE) & hsel & htrans[1] & hready;
+  // directly and a transfer in the first cycle after it is taken.
+  assign front_handshake_rst = ~hresetn | core_down_q;
+  assign front_open          = (front_q == FRONT_IDLE) | (front_q == FRONT_ERROR_END);
+  assign take                = front_open & hsel & htrans[1] & hready;
 
   // Address phase
   always_ff @(posedge hclk) begin
@@ -99,7 +107,7 @@ module madoc_ahb_regs (
       addr_q  <= haddr;
       write_q <= hwrite;
       size_q  <= hsize;
-      down_q  <= core_down;
+      down_q  <= core_down_q;
     end
   end
 
@@ -112,7 +120,7 @@ module madoc_ahb_regs (
                     | ~(low_word | table_word)
                     | (write_q & read_only)
                     | down_q
-                    | core_down;
+                    | core_down_q;
 
   // Data phase, keeping only the bits that some register holds
   always_ff @(posedge hclk) begin
@@ -121,36 +129,31 @@ module madoc_ahb_regs (
     end
   end
 
+  // A request is sent only once the core end is seen armed after the last
+  // reset of either side. Until then the transfer is held with wait states.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       front_q <= FRONT_IDLE;
       ready_q <= 1'b1;
-      resp_q  <= 1'b0;
     end else begin
       case (front_q)
-        FRONT_IDLE: begin
+        FRONT_IDLE, FRONT_ERROR_END: begin
           ready_q <= ~take;
-          resp_q  <= 1'b0;
-          if (take) begin
-            front_q <= FRONT_CHECK;
-          end
+          front_q <= take ? FRONT_CHECK : FRONT_IDLE;
         end
         FRONT_CHECK: begin
           if (refuse) begin
             front_q <= FRONT_ERROR;
-            resp_q  <= 1'b1;
-          end else begin
+          end else if (armed_seen) begin
             front_q <= FRONT_WAIT;
           end
         end
         FRONT_WAIT: begin
-          if (core_down) begin
+          if (core_down_q) begin
             front_q <= FRONT_ERROR;
-            resp_q  <= 1'b1;
           end else if (ack_seen == req_q) begin
             if (core_error_q) begin
               front_q <= FRONT_ERROR;
-              resp_q  <= 1'b1;
             end else begin
               front_q <= FRONT_IDLE;
               ready_q <= 1'b1;
@@ -158,7 +161,7 @@ module madoc_ahb_regs (
           end
         end
         default: begin
-          front_q <= FRONT_IDLE;
+          front_q <= FRONT_ERROR_END;
           ready_q <= 1'b1;
         end
       endcase
@@ -176,13 +179,13 @@ module madoc_ahb_regs (
   always_ff @(posedge hclk) begin
     if (front_handshake_rst) begin
       req_q <= 1'b0;
-    end else if ((front_q == FRONT_CHECK) & ~refuse) begin
+    end else if ((front_q == FRONT_CHECK) & ~refuse & armed_seen) begin
       req_q <= ~req_q;
     end
   end
 
   assign hreadyout = ready_q;
-  assign hresp     = resp_q;
+  assign hresp     = (front_q == FRONT_ERROR) | (front_q == FRONT_ERROR_END);
   assign hrdata    = hrdata_q;
 
   // ==========================================================================
@@ -190,7 +193,9 @@ module madoc_ahb_regs (
   // ==========================================================================
 
   logic        hreset_core_n;
-  logic        core_handshake_rst;
+  logic        armed_clear_n;
+  logic        core_rst_q;
+  logic        handshake_rst_q;
   logic        req_seen;
   logic        ack_q;
   logic [1:0]  settle_q;
@@ -210,11 +215,16 @@ module madoc_ahb_regs (
     .rst_n_out (hreset_core_n)
   );
 
-  assign core_handshake_rst = core_rst | ~hreset_core_n;
+  // Both reset synchronizers assert asynchronously, so each enters the
+  // handshake and the register writes through one register only
+  always_ff @(posedge core_clk) begin
+    core_rst_q      <= core_rst;
+    handshake_rst_q <= core_rst | ~hreset_core_n;
+  end
 
   madoc_sync #(.STAGES(2)) u_req_sync (
     .clk      (core_clk),
-    .rst      (core_handshake_rst),
+    .rst      (handshake_rst_q),
     .data_in  (req_q),
     .data_out (req_seen)
   );
@@ -229,19 +239,36 @@ module madoc_ahb_regs (
   // A short reset of one side can leave the other side's toggle at 1 for a
   // while, so requests count only after the chain has shown the reset value.
   always_ff @(posedge core_clk) begin
-    if (core_handshake_rst) begin
+    if (handshake_rst_q) begin
       settle_q <= '0;
-      armed_q  <= 1'b0;
     end else begin
       settle_q <= {settle_q[0], 1'b1};
-      armed_q  <= armed_q | (settle_q[1] & ~req_seen);
     end
   end
+
+  // The armed flag falls at once with either reset, so that the front end,
+  // which waits for it, never sees it stale after a short reset
+  assign armed_clear_n = ~core_rst & hreset_core_n;
+
+  always_ff @(posedge core_clk or negedge armed_clear_n) begin
+    if (!armed_clear_n) begin
+      armed_q <= 1'b0;
+    end else begin
+      armed_q <= armed_q | (settle_q[1] & ~req_seen);
+    end
+  end
+
+  madoc_sync #(.STAGES(2)) u_armed_sync (
+    .clk      (hclk),
+    .rst      (front_handshake_rst),
+    .data_in  (armed_q),
+    .data_out (armed_seen)
+  );
 
   assign start = armed_q & (req_seen ^ ack_q) & ~execute_q & ~reply_q;
 
   always_ff @(posedge core_clk) begin
-    if (core_handshake_rst) begin
+    if (handshake_rst_q) begin
       execute_q <= 1'b0;
       reply_q   <= 1'b0;
       ack_q     <= 1'b0;
@@ -292,7 +319,7 @@ module madoc_ahb_regs (
   assign low_index     = word_q[2:0];
   assign table_access  = word_q[9];
   assign config_access = table_access | (low_index == WORD_LAMBDA);
-  assign write_now     = execute_q & access_write_q & ~core_rst;
+  assign write_now     = execute_q & access_write_q & ~core_rst_q;
   assign config_write  = write_now & config_access & drained;
   assign error_clear   = (write_now & ~table_access & (low_index == WORD_ERRORS)) ? access_wdata_q[3:0] : 4'd0;
 
