@@ -66,10 +66,10 @@
       "+test=big_then_small",
       "+test=backpressure +seed=1",
       "+test=config",
-      "+test=reset_core",
-      "+test=reset_ahb",
-      "+test=idle",
-      "+test=quarter +superblocks=2",
+      "+test=resets +trials=60 +seed=2",
+      "+test=ahb_first +period_ns=2.0 +hclk_ns=2.5 +trials=200 +seed=3",
+      "+test=core_first +period_ns=2.5 +hclk_ns=1.111 +trials=120 +seed=4",
+      "+test=quarter +superblocks=4 +superblock_pace=20000",
       "+test=degenerate",
       "+test=wake"
     ]

@@ -124,15 +124,12 @@ set_false_path -hold -from $core_reset_port
 
 # hresetn is timed as an AHB input in its own domain, and its copy into the
 # core domain clears the core's reset synchronizer and, through it, the armed
-# flag of the register handshake, both asynchronously. The front end samples
-# that flag from the first hclk edge after the release on, and hresetn is
-# sampled low at least on the edge after the one that launches it, so the flag
-# must be clear two hclk periods after that launch. Its own path into the
-# front end's synchronizer takes the shorter period at most, and the clear
-# arcs between take 200 ps, so hresetn has the rest from its launching edge to
-# the core synchronizer's clear pins.
-set reset_clear_arcs 200
-set_max_delay [expr {2 * $hclk_period - $crossing_bound - $reset_clear_arcs}] -ignore_clock_latency -from $ahb_reset_port -to [get_clocks core_clk]
+# flag of the register handshake. The front end clears its request toggle on
+# the first hclk edge that sees the reset, and the core end could take that
+# change as a request two core_clk edges later, so the flag must fall first.
+# Inside the block the path is bounded to the shorter period, as for
+# core_rst_n, on top of the AHB budget outside.
+set_max_delay [expr {$ahb_budget + $crossing_bound}] -ignore_clock_latency -from $ahb_reset_port -to [get_clocks core_clk]
 # The core's reset synchronizer retimes the release of hresetn, so it has no hold check
 set_false_path -hold -from $ahb_reset_port -to [get_clocks core_clk]
 

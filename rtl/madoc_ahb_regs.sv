@@ -78,6 +78,7 @@ module madoc_ahb_regs (
   logic         req_q;
   logic         ack_seen;
   logic         armed_seen;
+  logic         front_clear_q;
   logic         core_down_q;
   logic         front_handshake_rst;
   logic         front_open;
@@ -184,6 +185,13 @@ module madoc_ahb_regs (
     end
   end
 
+  // The core end arms only after the front end is seen with no request and
+  // no armed flag, so a request sent on a stale flag before the front end saw
+  // a short core reset is cancelled before the core end can take it.
+  always_ff @(posedge hclk) begin
+    front_clear_q <= ~armed_seen & ~req_q;
+  end
+
   assign hreadyout = ready_q;
   assign hresp     = (front_q == FRONT_ERROR) | (front_q == FRONT_ERROR_END);
   assign hrdata    = hrdata_q;
@@ -197,11 +205,12 @@ module madoc_ahb_regs (
   logic        core_rst_q;
   logic        handshake_rst_q;
   logic        req_seen;
+  logic        front_clear_seen;
   logic        ack_q;
-  logic [1:0]  settle_q;
   logic        armed_q;
   logic        execute_q;
   logic        reply_q;
+  logic        capture;
   logic        start;
   logic        capture_clk;
   logic [9:0]  word_q;
@@ -236,25 +245,24 @@ module madoc_ahb_regs (
     .data_out (ack_seen)
   );
 
-  // A short reset of one side can leave the other side's toggle at 1 for a
-  // while, so requests count only after the chain has shown the reset value.
-  always_ff @(posedge core_clk) begin
-    if (handshake_rst_q) begin
-      settle_q <= '0;
-    end else begin
-      settle_q <= {settle_q[0], 1'b1};
-    end
-  end
+  madoc_sync #(.STAGES(2)) u_front_clear_sync (
+    .clk      (core_clk),
+    .rst      (handshake_rst_q),
+    .data_in  (front_clear_q),
+    .data_out (front_clear_seen)
+  );
 
-  // The armed flag falls at once with either reset, so that the front end,
-  // which waits for it, never sees it stale after a short reset
+  // A short reset of one side can leave the other side's toggle at 1 for a
+  // while, so the core end arms only after its chain has shown the toggle at
+  // its reset value. The flag falls at once with either reset, so that the
+  // front end, which waits for it, sees it fall within its bounded delay.
   assign armed_clear_n = ~core_rst & hreset_core_n;
 
   always_ff @(posedge core_clk or negedge armed_clear_n) begin
     if (!armed_clear_n) begin
       armed_q <= 1'b0;
     end else begin
-      armed_q <= armed_q | (settle_q[1] & ~req_seen);
+      armed_q <= armed_q | (front_clear_seen & ~req_seen);
     end
   end
 
@@ -265,7 +273,10 @@ module madoc_ahb_regs (
     .data_out (armed_seen)
   );
 
-  assign start = armed_q & (req_seen ^ ack_q) & ~execute_q & ~reply_q;
+  // The armed flag clears asynchronously, so only execute_q samples it. The
+  // capture gate opens without it, and an access never starts uncaptured.
+  assign capture = (req_seen ^ ack_q) & ~execute_q & ~reply_q;
+  assign start   = capture & armed_q;
 
   always_ff @(posedge core_clk) begin
     if (handshake_rst_q) begin
@@ -287,7 +298,7 @@ module madoc_ahb_regs (
   // Held transfer, stable while the request toggle differs from the acknowledge
   madoc_clock_gate u_capture_gate (
     .clk       (core_work_clk),
-    .enable    (start),
+    .enable    (capture),
     .test_mode (test_mode),
     .gated_clk (capture_clk)
   );

@@ -28,8 +28,9 @@ module madoc_pal_tb;
   localparam int  AHB_QUEUE            = 2 * CONFIG_WORDS + 8;
   localparam int  WAKE_GAPS            = 25;
   localparam int  WAKE_STALL_STRIDE    = 11;
+  localparam int  TRANSFER_TIMEOUT     = 2000;
+  localparam int  CORE_RESET_SEEN      = 3;
 
-  localparam real HCLK_PERIOD          = 2.5;
   localparam real HCLK_OFFSET          = 0.37;
 
   localparam logic [11:0] ADDR_ID      = 12'h000;
@@ -137,6 +138,8 @@ module madoc_pal_tb;
   string  case_dir;
   int     seed;
   int     superblock_request;
+  int     superblock_pace;
+  int     trials;
   bit     random_ready;
   bit     random_valid;
   bit     quarter_pace;
@@ -178,7 +181,12 @@ module madoc_pal_tb;
   real     core_period;
   real     core_high;
   real     core_low;
+  real     core_stretch;
+  realtime last_core_edge;
+  real     hclk_period;
+  realtime last_hclk_rise;
   realtime last_hclk_fall;
+  longint  hclk_edges;
 
   // Inputs are driven and outputs read at the falling edge of their clock,
   // because outputs change only on rising edges and every extra time step
@@ -186,28 +194,39 @@ module madoc_pal_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.111;
-    core_high = $rtoi(core_period * 500.0) / 1000.0;
-    core_low  = core_period - core_high;
-    core_clk  = 1'b0;
+    core_high      = $rtoi(core_period * 500.0) / 1000.0;
+    core_low       = core_period - core_high;
+    core_stretch   = 0.0;
+    core_clk       = 1'b0;
+    last_core_edge = 0.0;
     forever begin
-      #(core_low);
-      core_clk = 1'b1;
+      #(core_low + core_stretch);
+      core_stretch   = 0.0;
+      core_clk       = 1'b1;
+      last_core_edge = $realtime;
       #(core_high);
-      core_clk = 1'b0;
+      core_clk       = 1'b0;
+      last_core_edge = $realtime;
     end
   end
 
   // The AHB clock starts at an odd offset to keep its edges off the core grid
   initial begin
-    hclk = 1'b0;
+    if (!$value$plusargs("hclk_ns=%f", hclk_period))
+      hclk_period = 2.5;
+    hclk           = 1'b0;
+    hclk_edges     = 0;
+    last_hclk_rise = 0.0;
     last_hclk_fall = 0.0;
     #(HCLK_OFFSET);
     forever begin
       hclk = 1'b1;
-      #(HCLK_PERIOD / 2.0);
+      hclk_edges++;
+      last_hclk_rise = $realtime;
+      #(hclk_period / 2.0);
       hclk = 1'b0;
       last_hclk_fall = $realtime;
-      #(HCLK_PERIOD / 2.0);
+      #(hclk_period / 2.0);
     end
   end
 
@@ -273,6 +292,7 @@ module madoc_pal_tb;
   int  candidate_end_cycle [MAX_CANDIDATES];
   bit  candidate_ended     [MAX_CANDIDATES];
   int  superblock_end_cycle [MAX_SUPERBLOCKS];
+  int  superblock_load_cycle [MAX_SUPERBLOCKS];
 
   int  ready_stall;
   int  result_stall;
@@ -309,8 +329,10 @@ module madoc_pal_tb;
     last_progress_cycle = core_cycle;
     for (int k = 0; k < MAX_CANDIDATES; k++)
       candidate_ended[k] = 1'b0;
-    for (int s = 0; s < MAX_SUPERBLOCKS; s++)
-      superblock_end_cycle[s] = 0;
+    for (int s = 0; s < MAX_SUPERBLOCKS; s++) begin
+      superblock_end_cycle[s]  = 0;
+      superblock_load_cycle[s] = 0;
+    end
   endfunction
 
   // ==========================================================================
@@ -375,8 +397,11 @@ module madoc_pal_tb;
     if (smp_tvalid && smp_tready) begin
       if (frame_length > 0)
         frame_sent++;
-      else
+      else begin
+        if (sample_index % BEATS_PER_SUPERBLOCK == 0 && sample_index < MAX_SUPERBLOCKS * BEATS_PER_SUPERBLOCK)
+          superblock_load_cycle[sample_index / BEATS_PER_SUPERBLOCK] = core_cycle;
         sample_index++;
+      end
       sample_pending      = 1'b0;
       last_progress_cycle = core_cycle;
     end
@@ -461,6 +486,12 @@ module madoc_pal_tb;
     return candidate_ended[dependency] && core_cycle - candidate_end_cycle[dependency] >= NEIGHBOR_LATENCY;
   endfunction
 
+  // Quarter load offers superblock s from cycle s x superblock_pace on
+  function automatic bit sample_due(input int index);
+    return !quarter_pace ||
+           longint'(core_cycle - traffic_start_cycle) >= longint'(index / BEATS_PER_SUPERBLOCK) * superblock_pace;
+  endfunction
+
   function automatic bit header_due();
     if (header_index >= header_limit || credits == 0)
       return 1'b0;
@@ -498,7 +529,7 @@ module madoc_pal_tb;
       end
     end else if (!sample_pending) begin
       if (sample_index < sample_limit + (sample_filler ? BEATS_PER_SUPERBLOCK : 0) && !source_gap() &&
-          wake_due(sample_index)) begin
+          wake_due(sample_index) && sample_due(sample_index)) begin
         smp_tdata      = sample_mem[sample_index % (case_superblocks * BEATS_PER_SUPERBLOCK)];
         smp_tlast      = sample_index % BEATS_PER_SUPERBLOCK == BEATS_PER_SUPERBLOCK - 1;
         smp_tvalid     = 1'b1;
@@ -587,8 +618,11 @@ module madoc_pal_tb;
   logic [2:0]  queue_size  [AHB_QUEUE];
   logic [31:0] queue_rdata [AHB_QUEUE];
   logic        queue_error [AHB_QUEUE];
+  int          queue_waits [AHB_QUEUE];
+  longint      queue_edge  [AHB_QUEUE];
   int          queue_count;
   bit          ahb_waiting;
+  bit          ahb_hung;
   int          accesses_since_ahb_reset;
 
   function automatic void ahb_push(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
@@ -612,15 +646,20 @@ module madoc_pal_tb;
   endtask
 
   // Runs the queue with pipelined address and data phases: the next address
-  // phase is driven while the previous transfer waits.
+  // phase is driven while the previous transfer waits. Each transfer records
+  // its wait states and the hclk edge that samples its address phase.
   task automatic ahb_run();
     int   issued;
     int   in_data;
     int   done;
+    int   low_cycles;
+    int   timeout_cycles;
     logic ready;
-    issued  = 0;
-    in_data = -1;
-    done    = 0;
+    issued         = 0;
+    in_data        = -1;
+    done           = 0;
+    low_cycles     = 0;
+    timeout_cycles = $rtoi(TRANSFER_TIMEOUT * core_period / hclk_period) + 1;
     ahb_align();
     while (done < queue_count) begin
       if (issued < queue_count) begin
@@ -636,6 +675,26 @@ module madoc_pal_tb;
         hwdata = queue_write[in_data] ? queue_wdata[in_data] : 32'h0;
       ahb_waiting = in_data >= 0;
       ready = hreadyout;
+
+      // Transfer timeout
+      low_cycles = ready ? 0 : low_cycles + 1;
+      if (low_cycles > timeout_cycles) begin
+        int    stuck;
+        string kind;
+        stuck = in_data >= 0 ? in_data : issued;
+        kind  = "read";
+        if (queue_write[stuck])
+          kind = "write";
+        fail($sformatf("%s of 0x%03h did not end: hreadyout low for %0d hclk cycles (%0d core cycles)", kind,
+                       queue_addr[stuck], low_cycles, TRANSFER_TIMEOUT));
+        ahb_hung = 1'b1;
+        for (int q = stuck; q < queue_count; q++)
+          queue_error[q] = 1'b1;
+        break;
+      end
+      if (in_data >= 0 && !ready)
+        queue_waits[in_data]++;
+
       if (in_data >= 0 && ready) begin
         ahb_waiting          = 1'b0;
         queue_rdata[in_data] = hrdata;
@@ -646,6 +705,8 @@ module madoc_pal_tb;
         in_data = -1;
       end
       if (ready && issued < queue_count) begin
+        queue_waits[issued] = 0;
+        queue_edge[issued]  = hclk_edges + 1;
         in_data = issued;
         issued++;
       end
@@ -809,17 +870,21 @@ module madoc_pal_tb;
     end
 
     // Candidates by superblock, and quarter-load pacing by pixel count
+    // within each superblock
     superblock = 0;
     pixels     = 0;
     for (int k = 0; k < case_candidates; k++) begin
       candidate_superblock[k] = superblock;
       candidate_closes[k]     = header_mem[k][18];
-      candidate_pace[k]       = int'(longint'(4 * SUPERBLOCK_BUDGET) * pixels / PIXELS_PER_SUPERBLOCK);
+      candidate_pace[k]       = int'(longint'(superblock_pace) * superblock +
+                                     longint'(superblock_pace) * pixels / PIXELS_PER_SUPERBLOCK);
       pixels += candidate_pixels(k);
       if (header_mem[k][3:0] != 4'd1)
         fail($sformatf("header %0d of the case has type %0d", k, header_mem[k][3:0]));
-      if (header_mem[k][18])
+      if (header_mem[k][18]) begin
         superblock++;
+        pixels = 0;
+      end
     end
     if (superblock != case_superblocks)
       fail($sformatf("case has %0d superblocks but %0d LAST headers", case_superblocks, superblock));
@@ -944,6 +1009,10 @@ module madoc_pal_tb;
   task automatic run_traffic();
     start_programmed(1'b1);
     wait_results(candidate_limit);
+    if (quarter_pace)
+      for (int s = 0; s < superblock_limit; s++)
+        $display("superblock %0d: first sample beat at cycle %0d, last result at cycle %0d", s,
+                 superblock_load_cycle[s] - traffic_start_cycle, superblock_end_cycle[s] - traffic_start_cycle);
     if (print_figure) begin
       for (int s = 0; s < superblock_limit; s++)
         $display("superblock %0d: last result at cycle %0d", s, superblock_end_cycle[s] - traffic_start_cycle);
@@ -1296,6 +1365,204 @@ module madoc_pal_tb;
     end_checks(32'h0);
   endtask
 
+  // ==========================================================================
+  // Access in the first cycle after each reset
+  // ==========================================================================
+
+  // Between trials the core clock is stretched once by a random part of its
+  // period, so that the reset edges meet every phase of the other clock and
+  // not only the few that the ratio of the two periods gives.
+  task automatic shift_core_phase();
+    core_stretch = core_period * (next_random() % 1000) / 1000.0;
+    while (core_stretch != 0.0)
+      @(negedge hclk);
+  endtask
+
+  // A reset edge in the same time step as a clock edge races the bench's own
+  // checks and edge counts, so it is moved 10 ps at a time until it is clear
+  // of both clocks
+  function automatic bit near_clock_edge();
+    realtime next_core_edge;
+    next_core_edge = last_core_edge + (core_clk ? core_high : core_low);
+    return $realtime - last_hclk_rise < 0.02 || last_hclk_rise + hclk_period - $realtime < 0.02 ||
+           $realtime - last_core_edge < 0.02 || next_core_edge - $realtime < 0.02;
+  endfunction
+
+  task automatic off_clock_edges();
+    while (near_clock_edge())
+      #0.01;
+  endtask
+
+  // hresetn alone, with the core idle, then a read of RESULTS in the first
+  // cycle after the release
+  task automatic ahb_reset_trials(input int count);
+    int fewest;
+    int most;
+    fewest = TRANSFER_TIMEOUT;
+    most   = 0;
+    for (int trial = 0; trial < count && !ahb_hung && !run_over; trial++) begin
+      int length;
+      int waits;
+
+      // Old read data left in hrdata, so that a read that returns it shows
+      reg_expect(ADDR_ID, ID_VALUE, 32'hFFFFFFFF);
+      shift_core_phase();
+      repeat (next_random() % 4)
+        @(negedge hclk);
+
+      length  = 1 + next_random() % 16;
+      hresetn = 1'b0;
+      repeat (length)
+        @(negedge hclk);
+      hresetn = 1'b1;
+      accesses_since_ahb_reset = 0;
+
+      queue_count = 0;
+      ahb_push(1'b0, ADDR_RESULTS, 32'h0, 3'd2);
+      ahb_push(1'b0, ADDR_ID, 32'h0, 3'd2);
+      ahb_run();
+      if (ahb_hung) begin
+        fail($sformatf("AHB reset trial %0d hangs (hresetn low %0d hclk cycles)", trial, length));
+        break;
+      end
+      if (queue_error[0] || queue_rdata[0] !== 32'(results_since_reset))
+        fail($sformatf("AHB reset trial %0d: first read of RESULTS got hresp %0d data %h, expected OKAY %h", trial,
+                       queue_error[0], queue_rdata[0], 32'(results_since_reset)));
+      if (queue_error[1] || queue_rdata[1] !== ID_VALUE)
+        fail($sformatf("AHB reset trial %0d: second read of ID got hresp %0d data %h", trial, queue_error[1],
+                       queue_rdata[1]));
+      waits  = queue_waits[0];
+      fewest = waits < fewest ? waits : fewest;
+      most   = waits > most ? waits : most;
+    end
+    if (!ahb_hung)
+      $display("AHB reset at core %0.3f ns, hclk %0.3f ns: %0d trials, first transfer %0d to %0d wait states",
+               core_period, hclk_period, count, fewest, most);
+  endtask
+
+  // core_rst_n alone for 1 to 4 core cycles at a random phase, under reads of
+  // RESULTS back to back. A read whose address phase is sampled from the
+  // second hclk edge after core_rst_n falls to the first edge after it rises
+  // must get ERROR. The AHB side sees the release through its reset
+  // synchronizer and one register, so ERROR is allowed up to the
+  // CORE_RESET_SEEN edge after the release and never after an OKAY.
+  task automatic core_reset_trials(input int count);
+    int reads;
+    int fewest;
+    int most;
+    int latest_error;
+    int earliest_okay;
+    reads         = 8 + $rtoi(2.0 * core_period / hclk_period);
+    fewest        = TRANSFER_TIMEOUT;
+    most          = 0;
+    latest_error  = 0;
+    earliest_okay = TRANSFER_TIMEOUT;
+    for (int trial = 0; trial < count && !ahb_hung && !run_over; trial++) begin
+      real    length;
+      longint asserted_edge;
+      longint released_edge;
+      int     served;
+      bit     okay_seen;
+
+      reg_expect(ADDR_ID, ID_VALUE, 32'hFFFFFFFF);
+      shift_core_phase();
+      length = core_period * (1.0 + 3.0 * (next_random() % 1000) / 1000.0);
+
+      queue_count = 0;
+      for (int q = 0; q < reads; q++)
+        ahb_push(1'b0, ADDR_RESULTS, 32'h0, 3'd2);
+      fork
+        ahb_run();
+        begin
+          #(hclk_period * (next_random() % 2000) / 1000.0);
+          off_clock_edges();
+          core_rst_n    = 1'b0;
+          asserted_edge = hclk_edges;
+          #(length);
+          off_clock_edges();
+          core_rst_n    = 1'b1;
+          released_edge = hclk_edges;
+          results_since_reset = 0;
+        end
+      join
+      if (ahb_hung) begin
+        fail($sformatf("core reset trial %0d hangs (core_rst_n low %0.3f ns)", trial, length));
+        break;
+      end
+
+      served    = 0;
+      okay_seen = 1'b0;
+      for (int q = 0; q < reads; q++) begin
+        longint edge_index;
+        edge_index = queue_edge[q];
+        if (queue_error[q] && edge_index > released_edge && edge_index - released_edge > latest_error)
+          latest_error = int'(edge_index - released_edge);
+        if (!queue_error[q] && edge_index > released_edge && edge_index - released_edge < earliest_okay)
+          earliest_okay = int'(edge_index - released_edge);
+        if (queue_error[q]) begin
+          if (okay_seen || edge_index > released_edge + CORE_RESET_SEEN)
+            fail($sformatf("core reset trial %0d: read %0d at hclk edge %0d after the release got ERROR", trial, q,
+                           edge_index - released_edge));
+        end else begin
+          if (edge_index > asserted_edge + 1 && edge_index <= released_edge + 1)
+            fail($sformatf("core reset trial %0d: read %0d at hclk edge %0d after the release got OKAY", trial, q,
+                           edge_index - released_edge));
+          else if (queue_rdata[q] !== 32'h0)
+            fail($sformatf("core reset trial %0d: read %0d of RESULTS gave %h", trial, q, queue_rdata[q]));
+          if (!okay_seen && edge_index > released_edge)
+            served = int'(edge_index - released_edge);
+          okay_seen = okay_seen || edge_index > released_edge;
+        end
+      end
+      if (served == 0)
+        fail($sformatf("core reset trial %0d: none of %0d reads served after the release", trial, reads));
+      fewest = served < fewest ? served : fewest;
+      most   = served > most ? served : most;
+    end
+    if (!ahb_hung)
+      $display("core reset at core %0.3f ns, hclk %0.3f ns: %0d trials, first transfer served at hclk edge %0d to %0d after core_rst_n rises, latest ERROR at edge %0d, earliest OKAY at edge %0d",
+               core_period, hclk_period, count, fewest, most, latest_error, earliest_okay);
+  endtask
+
+  task automatic run_ahb_first();
+    start_programmed(1'b0);
+    reg_expect(ADDR_STATUS, 32'h0, STATUS_MASK);
+    ahb_reset_trials(trials);
+    if (ahb_hung)
+      return;
+    reg_expect(ADDR_STATUS, 32'h0, STATUS_MASK);
+    reg_expect(ADDR_RESULTS, 32'h0, 32'hFFFFFFFF);
+    reg_expect(ADDR_ERRORS, 32'h0, 32'hFFFFFFFF);
+    reg_expect(ADDR_CTRL, 32'h0, 32'hFFFFFFFF);
+    check_configuration(0, 1'b0);
+  endtask
+
+  task automatic run_core_first();
+    core_reset_trials(trials);
+    if (ahb_hung)
+      return;
+    wait_core(24);
+    reg_expect(ADDR_STATUS, 32'h0, STATUS_MASK);
+    reg_expect(ADDR_ERRORS, 32'h0, 32'hFFFFFFFF);
+    reg_expect(ADDR_CTRL, 32'h0, 32'hFFFFFFFF);
+  endtask
+
+  // Both resets alone in mid-traffic, with a core reset between so that the
+  // case starts again at superblock 0, then the first-cycle trials
+  task automatic run_resets();
+    run_reset_ahb();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    traffic_on = 1'b0;
+    wait_core(8);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_core(24);
+    run_reset_core();
+    ahb_reset_trials(trials);
+    core_reset_trials(trials);
+  endtask
+
   // Every sample beat and header comes after an idle gap of 0 to 24 cycles,
   // across the block gate's hold of 15, so that some land on the edge at
   // which the gate would close and others on a closed gate. Each candidate
@@ -1347,6 +1614,10 @@ module madoc_pal_tb;
       seed = 1;
     if (!$value$plusargs("superblocks=%d", superblock_request))
       superblock_request = test_name == "wake" ? 1 : 0;
+    if (!$value$plusargs("superblock_pace=%d", superblock_pace))
+      superblock_pace = 4 * SUPERBLOCK_BUDGET;
+    if (!$value$plusargs("trials=%d", trials))
+      trials = 100;
     random_state   = 32'h9E3779B9 ^ seed;
     random_ready   = test_name == "backpressure";
     random_valid   = test_name == "backpressure";
@@ -1358,9 +1629,10 @@ module madoc_pal_tb;
     command_filler = 1'b0;
     queue_count    = 0;
     ahb_waiting    = 1'b0;
+    ahb_hung       = 1'b0;
 
     if (test_name == "backpressure" || test_name == "reset_core" || test_name == "reset_ahb" ||
-        test_name == "idle")
+        test_name == "resets" || test_name == "idle" || test_name == "ahb_first" || test_name == "core_first")
       case_name = "short";
     else if (test_name == "quarter")
       case_name = "workload";
@@ -1370,7 +1642,10 @@ module madoc_pal_tb;
       case_name = test_name;
     load_case(case_name, test_name == "config");
     if (!run_over) begin
-      watchdog_ns = (60000.0 + superblock_limit * (quarter_pace ? 240000.0 : 60000.0)) * core_period;
+      watchdog_ns = (60000.0 + superblock_limit * (60000.0 + (quarter_pace ? 2.0 * superblock_pace : 0.0))) *
+                    core_period;
+      if (test_name == "resets" || test_name == "ahb_first" || test_name == "core_first")
+        watchdog_ns += 2.0 * trials * TRANSFER_TIMEOUT * core_period;
       fork
         begin
           #(watchdog_ns);
@@ -1391,6 +1666,12 @@ module madoc_pal_tb;
         run_reset_core();
       else if (test_name == "reset_ahb")
         run_reset_ahb();
+      else if (test_name == "resets")
+        run_resets();
+      else if (test_name == "ahb_first")
+        run_ahb_first();
+      else if (test_name == "core_first")
+        run_core_first();
       else if (test_name == "idle")
         run_idle();
       else if (test_name == "wake")
