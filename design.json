@@ -68,7 +68,7 @@
       "+test=config",
       "+test=resets +trials=60 +seed=2",
       "+test=ahb_first +period_ns=2.0 +hclk_ns=2.5 +trials=200 +seed=3",
-      "+test=core_first +period_ns=2.5 +hclk_ns=1.111 +trials=120 +seed=4",
+      "+test=core_first +period_ns=2.5 +hclk_ns=1.111 +trials=120 +pulse_trials=100 +seed=4",
       "+test=quarter +superblocks=4 +superblock_pace=20000",
       "+test=degenerate",
       "+test=wake"

@@ -30,6 +30,13 @@ module madoc_pal_tb;
   localparam int  WAKE_STALL_STRIDE    = 11;
   localparam int  TRANSFER_TIMEOUT     = 2000;
   localparam int  CORE_RESET_SEEN      = 3;
+  localparam int  SERVE_POLLS          = 16;
+
+  localparam real SHORT_RESET_CORE_NS  = 1.111;
+  localparam real SHORT_RESET_HCLK_NS [2] = '{10.0, 4.0};
+  localparam real SHORT_RESET_MIN_NS   = 0.2;
+  localparam real SHORT_RESET_MAX_NS   = 2.0;
+  localparam real SHORT_RESET_EARLY_NS = 0.5;
 
   localparam real HCLK_OFFSET          = 0.37;
 
@@ -140,6 +147,7 @@ module madoc_pal_tb;
   int     superblock_request;
   int     superblock_pace;
   int     trials;
+  int     pulse_trials;
   bit     random_ready;
   bit     random_valid;
   bit     quarter_pace;
@@ -568,6 +576,11 @@ module madoc_pal_tb;
       core_evaluate();
     end
   end
+
+  // A core reset shorter than a core cycle can fall between two samples of
+  // the monitor, so its release restarts the count on its own edge
+  always @(posedge core_rst_n)
+    cycles_since_release = 0;
 
   // ==========================================================================
   // AHB response checks
@@ -1524,6 +1537,154 @@ module madoc_pal_tb;
                core_period, hclk_period, count, fewest, most, latest_error, earliest_okay);
   endtask
 
+  // Clock pair of a trial set, changed at an hclk falling edge
+  task automatic set_clocks(input real core, input real ahb);
+    @(negedge hclk);
+    core_period = core;
+    core_high   = $rtoi(core * 500.0) / 1000.0;
+    core_low    = core - core_high;
+    hclk_period = ahb;
+    repeat (4)
+      @(negedge hclk);
+  endtask
+
+  // Reads CTRL until the registers are served again after a core reset
+  task automatic read_ctrl_served(output int polls, output logic [31:0] value, output bit served);
+    polls = 0;
+    do begin
+      queue_count = 0;
+      ahb_push(1'b0, ADDR_CTRL, 32'h0, 3'd2);
+      ahb_run();
+      polls++;
+    end while (queue_error[0] && polls < SERVE_POLLS && !ahb_hung);
+    value  = queue_rdata[0];
+    served = !queue_error[0] && !ahb_hung;
+  endtask
+
+  // core_rst_n pulses of 0.2 to 2 ns during a write of CTRL.PAUSE, starting
+  // from one hclk cycle before the edge that samples its address phase to two
+  // cycles after it. Such a pulse can end before the front end samples its
+  // own copy of the reset, so the front end may still see the core end armed.
+  // The write must get ERROR and CTRL must read 0 once the registers are
+  // served again, because the reset clears CTRL and a cancelled write is
+  // never carried out later, neither alone nor a second time.
+  //
+  // Half of the pulses start within 0.5 ns after the address edge and last at
+  // most 0.5 ns, because only such pulses release the core end in time to take
+  // a request sent at the check edge of a 4 ns hclk.
+  task automatic short_reset_trials(input int count);
+    int          accesses;
+    int          polls;
+    int          fewest;
+    int          most;
+    int          in_check;
+    logic [31:0] value;
+    bit          served;
+
+    // Handshake from a known reset
+    @(negedge core_clk);
+    off_clock_edges();
+    core_rst_n = 1'b0;
+    wait_core(4);
+    @(negedge core_clk);
+    off_clock_edges();
+    core_rst_n = 1'b1;
+    read_ctrl_served(polls, value, served);
+    if (!served) begin
+      fail($sformatf("registers not served after %0d reads following a core reset", polls));
+      return;
+    end
+    accesses = 1;
+    fewest   = TRANSFER_TIMEOUT;
+    most     = 0;
+    in_check = 0;
+
+    for (int trial = 0; trial < count && !ahb_hung && !run_over; trial++) begin
+      bit      odd;
+      real     offset;
+      real     length;
+      realtime address_edge;
+      realtime asserted;
+      string   pulse;
+
+      shift_core_phase();
+
+      // Two completed writes, with the request toggle left at 0 in three
+      // trials of four and at 1 in the others
+      odd         = next_random() % 4 == 0;
+      queue_count = 0;
+      if (accesses % 2 != int'(odd))
+        ahb_push(1'b0, ADDR_ID, 32'h0, 3'd2);
+      ahb_push(1'b1, ADDR_CTRL, 32'h0, 3'd2);
+      ahb_push(1'b1, ADDR_CTRL, 32'h0, 3'd2);
+      ahb_run();
+      if (ahb_hung)
+        break;
+      for (int q = 0; q < queue_count; q++)
+        if (queue_error[q])
+          fail($sformatf("short core reset trial %0d: access %0d before the pulse got ERROR", trial, q));
+      accesses += queue_count;
+
+      // Write of PAUSE with the pulse
+      if (next_random() % 2 == 0) begin
+        offset = SHORT_RESET_EARLY_NS * (next_random() % 1000) / 1000.0;
+        length = SHORT_RESET_MIN_NS + (SHORT_RESET_EARLY_NS - SHORT_RESET_MIN_NS) * (next_random() % 1001) / 1000.0;
+      end else begin
+        offset = hclk_period * ((next_random() % 3000) / 1000.0 - 1.0);
+        length = SHORT_RESET_MIN_NS + (SHORT_RESET_MAX_NS - SHORT_RESET_MIN_NS) * (next_random() % 1001) / 1000.0;
+      end
+      ahb_align();
+      address_edge = $realtime + 1.5 * hclk_period;
+      queue_count  = 0;
+      ahb_push(1'b1, ADDR_CTRL, 32'h1, 3'd2);
+      fork
+        begin
+          @(negedge hclk);
+          ahb_run();
+        end
+        begin
+          #(address_edge + offset - $realtime);
+          off_clock_edges();
+          core_rst_n = 1'b0;
+          asserted   = $realtime;
+          #(length);
+          off_clock_edges();
+          core_rst_n = 1'b1;
+          length     = $realtime - asserted;
+        end
+      join
+      pulse = $sformatf("core_rst_n low %0.3f ns from %0.3f hclk cycles after the address edge", length,
+                        (asserted - address_edge) / hclk_period);
+      if (asserted > address_edge && asserted < address_edge + hclk_period)
+        in_check++;
+      if (ahb_hung) begin
+        fail($sformatf("short core reset trial %0d hangs (%s)", trial, pulse));
+        break;
+      end
+      if (!queue_error[0])
+        fail($sformatf("short core reset trial %0d: write of CTRL got OKAY (%s)", trial, pulse));
+
+      // Served again, PAUSE clear, handshake in step
+      read_ctrl_served(polls, value, served);
+      if (ahb_hung)
+        break;
+      if (!served) begin
+        fail($sformatf("short core reset trial %0d: registers not served after %0d reads (%s)", trial, polls, pulse));
+        break;
+      end
+      if (value !== 32'h0)
+        fail($sformatf("short core reset trial %0d: CTRL reads %h after its write got ERROR (%s)", trial, value,
+                       pulse));
+      fewest   = queue_waits[0] < fewest ? queue_waits[0] : fewest;
+      most     = queue_waits[0] > most ? queue_waits[0] : most;
+      reg_expect(ADDR_ID, ID_VALUE, 32'hFFFFFFFF);
+      accesses = 2;
+    end
+    if (!ahb_hung)
+      $display("short core reset at core %0.3f ns, hclk %0.3f ns: %0d trials, %0d pulses from the address edge to the check edge, first read served with %0d to %0d wait states",
+               core_period, hclk_period, count, in_check, fewest, most);
+  endtask
+
   task automatic run_ahb_first();
     start_programmed(1'b0);
     reg_expect(ADDR_STATUS, 32'h0, STATUS_MASK);
@@ -1541,6 +1702,12 @@ module madoc_pal_tb;
     core_reset_trials(trials);
     if (ahb_hung)
       return;
+    foreach (SHORT_RESET_HCLK_NS[i]) begin
+      set_clocks(SHORT_RESET_CORE_NS, SHORT_RESET_HCLK_NS[i]);
+      short_reset_trials(pulse_trials);
+      if (ahb_hung)
+        return;
+    end
     wait_core(24);
     reg_expect(ADDR_STATUS, 32'h0, STATUS_MASK);
     reg_expect(ADDR_ERRORS, 32'h0, 32'hFFFFFFFF);
@@ -1618,6 +1785,8 @@ module madoc_pal_tb;
       superblock_pace = 4 * SUPERBLOCK_BUDGET;
     if (!$value$plusargs("trials=%d", trials))
       trials = 100;
+    if (!$value$plusargs("pulse_trials=%d", pulse_trials))
+      pulse_trials = 100;
     random_state   = 32'h9E3779B9 ^ seed;
     random_ready   = test_name == "backpressure";
     random_valid   = test_name == "backpressure";
@@ -1646,6 +1815,8 @@ module madoc_pal_tb;
                     core_period;
       if (test_name == "resets" || test_name == "ahb_first" || test_name == "core_first")
         watchdog_ns += 2.0 * trials * TRANSFER_TIMEOUT * core_period;
+      if (test_name == "core_first")
+        watchdog_ns += 2.0 * $size(SHORT_RESET_HCLK_NS) * pulse_trials * TRANSFER_TIMEOUT * core_period;
       fork
         begin
           #(watchdog_ns);
