@@ -78,7 +78,8 @@ module madoc_ahb_regs (
   logic         req_q;
   logic         ack_seen;
   logic         armed_seen;
-  logic         front_clear_q;
+  logic         hold_taken_seen;
+  logic         reset_hold_q;
   logic         core_down_q;
   logic         front_handshake_rst;
   logic         front_open;
@@ -185,11 +186,16 @@ module madoc_ahb_regs (
     end
   end
 
-  // The core end arms only after the front end is seen with no request and
-  // no armed flag, so a request sent on a stale flag before the front end saw
-  // a short core reset is cancelled before the core end can take it.
+  // Reset hold for the core end, raised by a reset of either side and
+  // dropped once the core end is seen to have taken it. The core end arms
+  // only after it has seen the hold rise and fall, so it never arms before
+  // the front end has cancelled a request sent on a stale armed flag.
   always_ff @(posedge hclk) begin
-    front_clear_q <= ~armed_seen & ~req_q;
+    if (front_handshake_rst) begin
+      reset_hold_q <= 1'b1;
+    end else if (hold_taken_seen) begin
+      reset_hold_q <= 1'b0;
+    end
   end
 
   assign hreadyout = ready_q;
@@ -205,8 +211,9 @@ module madoc_ahb_regs (
   logic        core_rst_q;
   logic        handshake_rst_q;
   logic        req_seen;
-  logic        front_clear_seen;
+  logic        reset_hold_seen;
   logic        ack_q;
+  logic        hold_taken_q;
   logic        armed_q;
   logic        execute_q;
   logic        reply_q;
@@ -245,26 +252,36 @@ module madoc_ahb_regs (
     .data_out (ack_seen)
   );
 
-  madoc_sync #(.STAGES(2)) u_front_clear_sync (
+  madoc_sync #(.STAGES(2)) u_reset_hold_sync (
     .clk      (core_clk),
     .rst      (handshake_rst_q),
-    .data_in  (front_clear_q),
-    .data_out (front_clear_seen)
+    .data_in  (reset_hold_q),
+    .data_out (reset_hold_seen)
   );
 
   // A short reset of one side can leave the other side's toggle at 1 for a
-  // while, so the core end arms only after its chain has shown the toggle at
-  // its reset value. The flag falls at once with either reset, so that the
-  // front end, which waits for it, sees it fall within its bounded delay.
+  // while, so the core end arms only after the front end's reset hold has
+  // risen and fallen and its chain shows the toggle at its reset value. Both
+  // flags fall at once with either reset, so that the front end, which waits
+  // for them, sees them fall within their bounded delay.
   assign armed_clear_n = ~core_rst & hreset_core_n;
 
   always_ff @(posedge core_clk or negedge armed_clear_n) begin
     if (!armed_clear_n) begin
-      armed_q <= 1'b0;
+      hold_taken_q <= 1'b0;
+      armed_q      <= 1'b0;
     end else begin
-      armed_q <= armed_q | (front_clear_seen & ~req_seen);
+      hold_taken_q <= hold_taken_q | reset_hold_seen;
+      armed_q      <= armed_q | (hold_taken_q & ~reset_hold_seen & ~req_seen);
     end
   end
+
+  madoc_sync #(.STAGES(2)) u_hold_taken_sync (
+    .clk      (hclk),
+    .rst      (front_handshake_rst),
+    .data_in  (hold_taken_q),
+    .data_out (hold_taken_seen)
+  );
 
   madoc_sync #(.STAGES(2)) u_armed_sync (
     .clk      (hclk),

@@ -71,8 +71,8 @@ reason = "registers are 16 bits wide, and NONSEQ and SEQ transfers are taken ali
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb.req_q_reg", "u_ahb.ack_q_reg", "u_ahb.armed_q_reg", "u_ahb.front_clear_q_reg"]
-reason = "request and acknowledge toggles, the core end's armed flag and the front end's clear flag of the register handshake, two stages each"
+from   = ["u_ahb.req_q_reg", "u_ahb.ack_q_reg", "u_ahb.armed_q_reg", "u_ahb.reset_hold_q_reg", "u_ahb.hold_taken_q_reg"]
+reason = "request and acknowledge toggles, the reset hold and its answer, and the core end's armed flag of the register handshake, two stages each"
 
 [[crossing]]
 scheme = "reset"
