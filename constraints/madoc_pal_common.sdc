@@ -115,12 +115,26 @@ set ahb_reset_port  [get_ports hresetn]
 # real bound is the maximum delay below
 set_input_delay {*}$core_outside 0 $core_reset_port
 
-# core_rst_n asserts at any time and reaches only the clear pins of the two
-# reset synchronizers (in shift also the logic behind their bypass), so its
-# delay from the pin is bounded to the shorter period.
+# core_rst_n asserts at any time and reaches only the clear pins of the core
+# domain's reset synchronizer (in shift also the logic behind its bypass), so
+# its delay from the pin is bounded to the shorter period.
 set_max_delay $crossing_bound -ignore_clock_latency -from $core_reset_port
 # The synchronizers retime the release of core_rst_n, so it has no hold check
 set_false_path -hold -from $core_reset_port
+
+# The hclk domain's copy of the core reset is cleared by the core domain's
+# synchronizer output, so that one synchronizer decides whether a short pulse
+# is a reset. That path asserts asynchronously and is retimed on release, so
+# it is bounded alike.
+set hclk_reset_clears {}
+foreach pin [all_registers -clock [get_clocks hclk] -async_pins] {
+  if {[string match "u_hclk_core_reset/*" [get_full_name $pin]]} {
+    lappend hclk_reset_clears $pin
+  }
+}
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $hclk_reset_clears
+# Its release is retimed by the hclk synchronizer, so it has no hold check
+set_false_path -hold -from [get_clocks core_clk] -to $hclk_reset_clears
 
 # hresetn is timed as an AHB input in its own domain, and its copy into the
 # core domain clears the core's reset synchronizer and, through it, the armed

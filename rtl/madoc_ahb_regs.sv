@@ -208,7 +208,6 @@ module madoc_ahb_regs (
 
   logic        hreset_core_n;
   logic        armed_clear_n;
-  logic        core_rst_q;
   logic        handshake_rst_q;
   logic        req_seen;
   logic        reset_hold_seen;
@@ -231,10 +230,9 @@ module madoc_ahb_regs (
     .rst_n_out (hreset_core_n)
   );
 
-  // Both reset synchronizers assert asynchronously, so each enters the
+  // Both reset synchronizers assert asynchronously, so they enter the
   // handshake and the register writes through one register only
   always_ff @(posedge core_clk) begin
-    core_rst_q      <= core_rst;
     handshake_rst_q <= core_rst | ~hreset_core_n;
   end
 
@@ -347,7 +345,9 @@ module madoc_ahb_regs (
   assign low_index     = word_q[2:0];
   assign table_access  = word_q[9];
   assign config_access = table_access | (low_index == WORD_LAMBDA);
-  assign write_now     = execute_q & access_write_q & ~core_rst_q;
+  // An access that starts as either reset asserts is carried out at most
+  // once, and never writes once the reset is registered
+  assign write_now     = execute_q & access_write_q & ~handshake_rst_q;
   assign config_write  = write_now & config_access & drained;
   assign error_clear   = (write_now & ~table_access & (low_index == WORD_ERRORS)) ? access_wdata_q[3:0] : 4'd0;
 

@@ -56,9 +56,11 @@ module madoc_pal #(parameter int DISTANCE_LANES = 4) (
     .rst_n_out (core_rst_n_sync)
   );
 
+  // The hclk copy is taken from the core copy, so that one synchronizer
+  // decides whether a short pulse on core_rst_n is a reset in both domains
   madoc_reset_sync u_hclk_core_reset (
     .clk       (hclk),
-    .rst_n_in  (core_rst_n),
+    .rst_n_in  (core_rst_n_sync),
     .test_mode (test_mode),
     .rst_n_out (hclk_core_rst_n)
   );

@@ -77,9 +77,14 @@ reason = "request and acknowledge toggles, the reset hold and its answer, and th
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset.stage0_q_reg", "u_core_reset.stage1_q_reg",
-          "u_hclk_core_reset.stage0_q_reg", "u_hclk_core_reset.stage1_q_reg"]
-reason = "core reset, asserted at once and released through a synchronizer in each clock domain"
+to     = ["u_core_reset.stage0_q_reg", "u_core_reset.stage1_q_reg"]
+reason = "core reset, asserted at once and released through the core domain's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage1_q_reg"]
+to     = ["u_hclk_core_reset.stage0_q_reg", "u_hclk_core_reset.stage1_q_reg"]
+reason = "the core domain's reset, asserted at once into the hclk domain and released through its synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -1456,9 +1456,10 @@ module madoc_pal_tb;
   // core_rst_n alone for 1 to 4 core cycles at a random phase, under reads of
   // RESULTS back to back. A read whose address phase is sampled from the
   // second hclk edge after core_rst_n falls to the first edge after it rises
-  // must get ERROR. The AHB side sees the release through its reset
-  // synchronizer and one register, so ERROR is allowed up to the
-  // CORE_RESET_SEEN edge after the release and never after an OKAY.
+  // must get ERROR. The AHB side sees the release through the core domain's
+  // reset synchronizer, its own and one register, so ERROR is allowed up to
+  // the CORE_RESET_SEEN hclk edge after the core domain releases, on the
+  // second core_clk edge after core_rst_n rises, and never after an OKAY.
   task automatic core_reset_trials(input int count);
     int reads;
     int fewest;
@@ -1474,6 +1475,7 @@ module madoc_pal_tb;
       real    length;
       longint asserted_edge;
       longint released_edge;
+      longint synced_edge;
       int     served;
       bit     okay_seen;
 
@@ -1496,6 +1498,8 @@ module madoc_pal_tb;
           core_rst_n    = 1'b1;
           released_edge = hclk_edges;
           results_since_reset = 0;
+          repeat (2) @(posedge core_clk);
+          synced_edge = hclk_edges;
         end
       join
       if (ahb_hung) begin
@@ -1513,7 +1517,7 @@ module madoc_pal_tb;
         if (!queue_error[q] && edge_index > released_edge && edge_index - released_edge < earliest_okay)
           earliest_okay = int'(edge_index - released_edge);
         if (queue_error[q]) begin
-          if (okay_seen || edge_index > released_edge + CORE_RESET_SEEN)
+          if (okay_seen || edge_index > synced_edge + CORE_RESET_SEEN)
             fail($sformatf("core reset trial %0d: read %0d at hclk edge %0d after the release got ERROR", trial, q,
                            edge_index - released_edge));
         end else begin
