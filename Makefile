@@ -76,14 +76,19 @@ SIGNOFF_ITEMS := $(BUILD)/signoff_items
 # not stop the ones after it. Items call make through a variable of their own,
 # so that make -n lists them instead of running them. An item that ran to
 # the end and missed only limits whose keys stand in the pending list is
-# open, not passed.
+# open, not passed. The keys are taken from the miss lines of the reports in
+# the log, because the closing "clock limits missed:" line wraps after its
+# first key when several limits miss. The power ratios report theirs alike.
 signoff_make = $(MAKE) --no-print-directory
 PENDING      := signoff/pending
 
 define signoff_item
 	@echo "signoff: $(1)"
 	@( $(2) ) > $(SIGNOFF_ITEMS)/$(1).log 2>&1; status=$$?; \
-	  missed=$$(sed -n 's/^clock limits missed://p' $(SIGNOFF_ITEMS)/$(1).log | tail -n 1); \
+	  missed=""; \
+	  if grep -q '^[a-z]* limits missed:' $(SIGNOFF_ITEMS)/$(1).log; then \
+	    missed=$$(awk '$$1 == "miss" { print $$2 }' $(SIGNOFF_ITEMS)/$(1).log | sort -u); \
+	  fi; \
 	  unlisted=""; \
 	  for key in $$missed; do \
 	    awk -v key=$$key '$$1 == key { found = 1 } END { exit !found }' $(PENDING) || unlisted="$$unlisted $$key"; \

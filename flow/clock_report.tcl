@@ -79,10 +79,12 @@ proc figures {entries} {
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted 0 1] [lindex $sorted end 1]]
 }
 
-# The specification's limits hold over every register and SRAM clock pin of
-# a clock together
+# The specification's limits. Insertion and skew hold over every register
+# and SRAM clock pin of a clock together, and the SLVT share over the
+# standard cells of the block, the same at either corner.
 set insertion_limit 350.0
 set skew_limit      80.0
+set slvt_limit      25.0
 
 set report [open $report_dir/$stage.clock.$corner.rpt w]
 puts $report [format "%-8s %-8s %-10s %7s %8s %8s %8s %8s" \
@@ -126,7 +128,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set cells [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
-puts $report [format "SLVT share %.1f %% of %d cells" [expr {100.0 * [dict get $counts SL] / $cells}] $cells]
+set slvt  [dict get $counts SL]
+if {$cells == 0} {
+  lappend verdicts [list miss slvt_share_$corner "no standard cells"]
+} else {
+  set share [expr {100.0 * $slvt / $cells}]
+  puts $report [format "SLVT share %.1f %% of %d cells" $share $cells]
+  lappend verdicts [list [expr {$share <= $slvt_limit ? "pass" : "miss"}] slvt_share_$corner \
+    [format "%.1f %% (%d of %d cells), limit %.0f %%" $share $slvt $cells $slvt_limit]]
+}
 puts $report ""
 set missed {}
 foreach verdict $verdicts {

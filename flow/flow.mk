@@ -344,7 +344,7 @@ $(FLOW_DIR)/reports/6_final.clock.rpt: $(call flow_digest,6_final_clock,$(FLOW_D
 	  fi; \
 	done; \
 	if [ -n "$$crashed" ]; then echo "clock report did not finish at:$$crashed"; exit 1; fi; \
-	if [ -n "$$(echo $$missed)" ]; then echo "clock limits missed:$$missed"; exit 1; fi; \
+	if [ -n "$$(echo $$missed)" ]; then echo "clock limits missed:" $$missed; exit 1; fi; \
 	cat $(FLOW_DIR)/reports/6_final.clock.SS.rpt $(FLOW_DIR)/reports/6_final.clock.FF.rpt > $@
 
 # ------------------------------------------------------------------------------

@@ -21,6 +21,7 @@ NUMBER = r"([-+0-9.]+(?:[eE][-+]?[0-9]+)?)"
 POWER_ROW = re.compile(rf"^(Total|Macro)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}(\s|$)", re.M)
 WINDOW = re.compile(r"^POWER window (start|end) ([0-9.]+) ns$", re.M)
 ANNOTATION = re.compile(r"^(vcd|unannotated)\s+(\d+)\s*$", re.M)
+SPAN = re.compile(r"^POWER window superblocks (\d+)$", re.M)
 MACRO_INSTANCE = re.compile(r"^\s*(fakeram_\w+)\s+\S+\s*\(", re.M)
 
 
@@ -61,10 +62,28 @@ def read_window(path):
     return window["start"], window["end"]
 
 
+def read_span(path):
+    counts = SPAN.findall(path.read_text(errors="replace"))
+    if len(counts) != 1 or int(counts[0]) < 1:
+        fail(f"{path} gives no count of superblocks in its window")
+    return int(counts[0])
+
+
+def read_cycles(name):
+    value = os.environ.get(name, "")
+    if not value.isdigit() or int(value) == 0:
+        fail(f"{name} is not a cycle count: '{value}'")
+    return int(value)
+
+
 def main():
     build = Path(os.environ.get("POWER_BUILD", "build/power"))
     idle_from = os.environ.get("POWER_IDLE_FROM", "idle")
     parasitics = os.environ.get("POWER_SPEF") or "estimated from placement"
+    full_load_cycles = read_cycles("POWER_FULL_LOAD_CYCLES")
+    quarter_pace = read_cycles("POWER_QUARTER_PACE")
+    if quarter_pace != 4 * full_load_cycles:
+        fail(f"quarter pace {quarter_pace} is not 4 x {full_load_cycles}")
 
     period_ns = json.loads(Path("design.json").read_text())["clocks"][0]["period_ns"]
     macro_mw = tomllib.loads(Path("signoff/madoc_pal.limits.toml").read_text())["power"]["macro_mw"]
@@ -80,11 +99,15 @@ def main():
     power = {}
     windows = {}
     annotation = {}
+    rates = {}
     for run in RUNS:
         activity = idle_from if run == "idle" else run
         power[run] = read_power(build / f"{run}.power.rpt")
         annotation[run] = read_annotation(build / f"{run}.activity.rpt")
         windows[run] = read_window(build / f"{activity}.sim.log")
+        if activity != "idle":
+            start, end = windows[run]
+            rates[run] = (end - start) / period_ns / read_span(build / f"{activity}.sim.log")
 
     cell_mw = {run: total - macro for run, (total, macro) in power.items()}
     if cell_mw["workload"] <= 0:
@@ -98,14 +121,17 @@ def main():
         f"Database       {os.environ.get('POWER_ODB', '')}",
         f"Parasitics     {parasitics}",
         "Activity       gate-level simulation of the database's netlist, one VCD window per run",
+        f"Full load      {full_load_cycles} cycles a superblock (FIGURE superblock_cycles of the workload run)",
+        f"Quarter load   samples and candidates paced at {quarter_pace} cycles a superblock, 4 x full load",
     ]
     if idle_from != "idle":
         lines.append(f"Note           the idle figures use the {idle_from} run's activity (POWER_IDLE_FROM)")
-    lines += ["", "Run        Window start (ns)   Window end (ns)   Core cycles   Pins annotated"]
+    lines += ["", "Run        Window start (ns)   Window end (ns)   Core cycles   Cycles a superblock   Pins annotated"]
     for run in RUNS:
         start, end = windows[run]
+        rate = f"{rates[run]:.0f}" if run in rates else "-"
         lines.append(f"{run:<10} {start:>17.3f}   {end:>15.3f}   {(end - start) / period_ns:>11.0f}   "
-                     f"{annotation[run]:>14}")
+                     f"{rate:>19}   {annotation[run]:>14}")
 
     lines += ["", "Run        Load           Total (mW)   Std cells (mW)   Macros (mW)"]
     for run in RUNS:
@@ -119,12 +145,22 @@ def main():
         "Ratio of standard-cell power   Measured   Limit",
     ]
     verdicts = []
+    missed = []
     for run, limit in LIMITS.items():
         passed = ratios[run] <= limit
         verdicts.append(passed)
         state = "met" if passed else "MISSED"
         lines.append(f"{LOADS[run] + ' / full load':<30} {100 * ratios[run]:>7.1f}%   {100 * limit:>4.0f}%   {state}")
+        if not passed:
+            missed.append(f"power_{run}_ratio")
     lines.append("")
+
+    # Miss lines and their keys, in the form that make signoff matches
+    # against the pending list
+    for key in missed:
+        lines.append(f"miss  {key}")
+    if missed:
+        lines.append("power limits missed: " + " ".join(missed))
     lines.append("power: PASS" if all(verdicts) else "power: FAIL: a ratio misses its limit")
 
     text = "\n".join(lines) + "\n"

@@ -22,10 +22,14 @@ export TMPDIR=/tmp
 NLDM=$FLOW_HOME/platforms/asap7/lib/NLDM
 SRAM_MODELS="tb/fakeram_256x128.v tb/fakeram_256x64.v"
 RUNS="workload idle quarter"
+
+# The quarter window runs from the period of superblock 1 to that of the
+# last superblock, so four superblocks put the samples and candidates of two
+# in it
+QUARTER_SUPERBLOCKS=4
 declare -A PLUSARGS=(
   [workload]="+test=workload"
   [idle]="+test=idle"
-  [quarter]="+test=quarter +superblocks=2"
 )
 
 fail() {
@@ -33,21 +37,43 @@ fail() {
     exit 1
 }
 
-# Runs one job per run in the background, at most POWER_THREADS at a time,
-# each leaving its exit status beside its log
+# Runs one job per named run in the background, at most POWER_THREADS at a
+# time, each leaving its exit status beside its log
 run_parallel() {
-    local step=$1
-    shift
-    for run in $RUNS; do
+    local step=$1 command=$2
+    shift 2
+    for run in "$@"; do
         while [ "$(jobs -rp | wc -l)" -ge "$POWER_THREADS" ]; do
             sleep 1
         done
-        ( set +e; "$@" "$run" > "$POWER_BUILD/$run.$step.log" 2>&1; echo $? > "$POWER_BUILD/$run.$step.status" ) &
+        ( set +e; "$command" "$run" > "$POWER_BUILD/$run.$step.log" 2>&1; echo $? > "$POWER_BUILD/$run.$step.status" ) &
     done
     wait
-    for run in $RUNS; do
+    for run in "$@"; do
         [ "$(cat "$POWER_BUILD/$run.$step.status")" = 0 ] || { tail -n 20 "$POWER_BUILD/$run.$step.log"; fail "$step of $run stopped, see $POWER_BUILD/$run.$step.log"; }
     done
+}
+
+# The bench's own last line decides, after the wrapper's and Verilator's lines
+check_run() {
+    local log=$POWER_BUILD/$1.sim.log last
+    [ -f "$log" ] || fail "no simulation log of $1"
+    last=$(grep -v -e '^POWER ' -e '^- ' "$log" | tail -n 1)
+    [ "$last" = "BENCH PASS" ] || fail "$1 did not end with BENCH PASS, see $log"
+    ! grep -q -e 'BENCH FAIL' -e '^ERROR' "$log" || fail "$1 reported an error, see $log"
+    [ -s "$POWER_BUILD/$1.vcd" ] || fail "no VCD of $1"
+}
+
+# Cycles a superblock of the full-load gate simulation, from the bench's
+# throughput figure. Exactly one well-formed figure is accepted.
+read_full_load() {
+    local log=$POWER_BUILD/workload.sim.log figures
+    figures=$(grep '^FIGURE superblock_cycles' "$log" || true)
+    [ -n "$figures" ] || fail "no FIGURE superblock_cycles line in $log"
+    [ "$(wc -l <<< "$figures")" = 1 ] || fail "more than one FIGURE superblock_cycles line in $log"
+    [[ $figures =~ ^FIGURE\ superblock_cycles\ ([1-9][0-9]*)$ ]] || fail "unreadable figure in $log: $figures"
+    FULL_LOAD_CYCLES=${BASH_REMATCH[1]}
+    QUARTER_PACE=$((4 * FULL_LOAD_CYCLES))
 }
 
 # ------------------------------------------------------------------------------
@@ -115,7 +141,9 @@ fi
 # Gate simulation
 # ------------------------------------------------------------------------------
 
+# Each run's arguments are kept beside its log for a later report run
 simulate() {
+    echo "${PLUSARGS[$1]}" > "$POWER_BUILD/$1.plusargs"
     "$POWER_BUILD/obj_dir/power_sim" ${PLUSARGS[$1]} +vcd="$POWER_BUILD/$1.raw.vcd" > "$POWER_BUILD/$1.sim.log" 2>&1 &&
         python3 tests/power/vcd_window.py "$POWER_BUILD/$1.raw.vcd" "$POWER_BUILD/$1.sim.log" "$POWER_BUILD/$1.vcd" &&
         rm "$POWER_BUILD/$1.raw.vcd"
@@ -127,17 +155,32 @@ if [ "$STEPS" = all ]; then
         --top-module power_tb -Mdir "$POWER_BUILD/obj_dir" -o power_sim \
         tests/power/trace.vlt tests/power/power_tb.sv tb/madoc_pal_tb.sv "$NETLIST" "$POWER_BUILD/cells.v" $SRAM_MODELS \
         > "$POWER_BUILD/verilator.log" 2>&1 || { tail -n 20 "$POWER_BUILD/verilator.log"; fail "netlist simulation not built"; }
-    run_parallel vcd simulate
 fi
 
-# The bench's own last line decides, after the wrapper's and Verilator's lines
+# Full load and idle
+if [ "$STEPS" = all ]; then
+    run_parallel vcd simulate workload idle
+fi
+check_run workload
+check_run idle
+read_full_load
+
+# Quarter load, paced from the full-load run's own figure. A later report run
+# takes the pace that the simulation was given and holds it to the figure.
+if [ "$STEPS" = all ]; then
+    PLUSARGS[quarter]="+test=quarter +superblocks=$QUARTER_SUPERBLOCKS +superblock_pace=$QUARTER_PACE"
+    echo "power: quarter load paced at $QUARTER_PACE cycles a superblock, 4 x $FULL_LOAD_CYCLES of the full-load run"
+    run_parallel vcd simulate quarter
+fi
+check_run quarter
+grep -q "^case workload: $QUARTER_SUPERBLOCKS of " "$POWER_BUILD/quarter.sim.log" ||
+    fail "quarter run does not cover $QUARTER_SUPERBLOCKS superblocks of the workload case"
+pace=$(sed -n 's/.*+superblock_pace=\([0-9]*\).*/\1/p' "$POWER_BUILD/quarter.plusargs" 2> /dev/null || true)
+[ "$pace" = "$QUARTER_PACE" ] ||
+    fail "quarter run paced at '${pace}' cycles a superblock, not 4 x $FULL_LOAD_CYCLES of the full-load run"
+export POWER_FULL_LOAD_CYCLES=$FULL_LOAD_CYCLES POWER_QUARTER_PACE=$QUARTER_PACE
+
 for run in $RUNS; do
-    log=$POWER_BUILD/$run.sim.log
-    [ -f "$log" ] || fail "no simulation log of $run"
-    last=$(grep -v -e '^POWER ' -e '^- ' "$log" | tail -n 1)
-    [ "$last" = "BENCH PASS" ] || fail "$run did not end with BENCH PASS, see $log"
-    ! grep -q -e 'BENCH FAIL' -e '^ERROR' "$log" || fail "$run reported an error, see $log"
-    [ -s "$POWER_BUILD/$run.vcd" ] || fail "no VCD of $run"
     cat "$POWER_BUILD/$run.vcd.log"
 done
 
@@ -155,6 +198,6 @@ report_run() {
     POWER_VCD=$POWER_BUILD/$activity.vcd POWER_OUTPUT=$POWER_BUILD/$1 \
         openroad -no_init -threads 1 -exit tests/power/power.tcl
 }
-run_parallel power report_run
+run_parallel power report_run $RUNS
 
 python3 tests/power/power_ratio.py
