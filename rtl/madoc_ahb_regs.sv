@@ -141,7 +141,11 @@ module madoc_ahb_regs (
       case (front_q)
         FRONT_IDLE, FRONT_ERROR_END: begin
           ready_q <= ~take;
-          front_q <= take ? FRONT_CHECK : FRONT_IDLE;
+          if (take) begin
+            front_q <= FRONT_CHECK;
+          end else begin
+            front_q <= FRONT_IDLE;
+          end
         end
         FRONT_CHECK: begin
           if (refuse) begin
