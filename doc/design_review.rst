@@ -12,7 +12,10 @@ madoc_pal design review
 
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it. Each finding below was shown with a concrete
-case. A second reading of the plan later added findings S1 to S3. The table
+case. A second reading of the plan later added findings S1 to S3. The register
+handshake was changed later, which brought findings H1 and H2, and its new
+design was reviewed in the same way, which added H3 to H5, and again after
+its mend, which added H6 and H7. The table
 gives the failing case, its severity, the fix taken into the specification and
 the test or run that covers it. The state of each cover is given in section 2.
 
@@ -39,13 +42,13 @@ the test or run that covers it. The state of each cover is given in section 2.
    R5     medium    Last luma read meets the first chroma  Sums and counts copied to holding    back-to-back passes in every run;
                     read at the accumulators while the     registers at the end of each pass    mutants on the holding registers
                     divides still read them
-   R6     high      A core reset alone after one write     Either reset clears both ends of     bench run reset_core and reset_ahb,
+   R6     high      A core reset alone after one write     Either reset clears both ends of     bench run resets,
                     repeats the write from held data; an   the handshake; pending access gets   after odd and even access counts
                     AHB reset alone invents an access      ERROR; no repeat
-   R7     high      A transfer in the first cycle after    Front end takes ``hresetn`` as a     bench run reset_ahb: read and write
+   R7     high      A transfer in the first cycle after    Front end takes ``hresetn`` as a     bench run resets: read and write
                     ``hresetn`` releases completes OKAY    synchronous reset, timed as an AHB   in the first cycle after release
                     while the front end is in reset        input
-   R8     medium    A ready output high as the core reset  ``smp_tready``, ``cmd_ready`` and    bench run reset_core: reset between
+   R8     medium    A ready output high as the core reset  ``smp_tready``, ``cmd_ready`` and    bench run resets: reset between
                     asserts accepts a beat that the        ``res_tvalid`` ANDed with the        edges with valid and ready high
                     logic drops                            reset synchronizer output
    R9     high      A per-command lambda prices a          No lambda in the command; lambda     bench run config: write while busy
@@ -68,6 +71,41 @@ the test or run that covers it. The state of each cover is given in section 2.
    S3     high      Neighbor packets become ready out of   Neighbor packets are sent in header  bench mode-decision model holds back
                     header order and carry no candidate    order; mode decision holds back      early packets (deps); workload has
                     number                                 early ones                           Z-order 8x8 candidates
+   H1     high      First read after an AHB reset (core    Front end flips the request only     bench runs ahb_first and
+                    2.0 ns, hclk 2.5 ns) or a core reset   once it sees the core end armed      core_first, and resets at the
+                    (core 2.5 ns, hclk 1.111 ns) flips     through a synchronizer; either       nominal clocks
+                    the request before the core end has    reset clears the armed flag at
+                    armed, and ``hreadyout`` stays low     once
+   H2     high      A core reset near an ``hclk`` edge is  Each synchronizer output that        run record R14 lists every use
+                    taken by ``front_q``, ``resp_q`` and   decides beyond the reset passes      before and after; zero-delay
+                    ``req_q`` on different edges (OKAY     one register; ``hresp`` decoded      simulation cannot show it
+                    for a cancelled transfer), and         from the front end's state
+                    ``write_now`` takes it directly
+                    (LAMBDA of mixed bits)
+   H3     medium    After a short core reset (core         Reset hold ``reset_hold_q`` and its  bench run core_first, trials at
+                    1.111 ns, hclk 10 ns) the core end     answer ``hold_taken_q``; the core    ``hclk`` 10 ns with short core
+                    re-arms before the front end sees      end arms only after the hold has     resets around a CTRL write
+                    the reset, and a write sent on the     risen and fallen
+                    stale flag is carried out twice and
+                    answered ERROR
+   H4     low       ``hresetn`` asserted just before an    ``hresetn`` bounded to 1.111 ns      ``constrained`` and ``slack`` on
+                    edge, with 2.6 ns inside the block,    inside the block, so the armed       the bound; run record R14 gives
+                    lets the core end take the front       flag falls before the core end       the clear arcs
+                    end's reset of the toggle as a         can act
+                    request and repeat the last access
+   H5     low       ``start``, which takes the             Capture gate opens on the pending    run record R14; zero-delay
+                    asynchronously cleared armed flag,     request alone, so only               simulation cannot show it
+                    is sampled by ``execute_q`` and the    ``execute_q`` samples the flag
+                    capture gate's latch, so an access
+                    can start uncaptured
+   H6     high      A pulse on ``core_rst_n`` near the     The ``hclk`` copy of the core reset  run record R14; zero-delay
+                    minimum width clears one of the two    is cleared by the core domain's      simulation cannot show it
+                    synchronizers only: the bus hangs, or  synchronizer output; ``core_rst_n``
+                    the last write is carried out again    low for one ``core_clk`` period
+   H7     medium    After an asynchronous ``hresetn``,     ``write_now`` takes                  run record R14; zero-delay
+                    2.3 ns from the pin to the armed       ``handshake_rst_q``, the registered  simulation cannot show it
+                    flag (clear arcs untimed) repeats the  reset of either side
+                    last write
    =====  ========  =====================================  ===================================  ===================================
 
 2. State of the cover
@@ -92,11 +130,11 @@ The state of each cover, as measured, is given below.
           their neighbors' results
    R5     every run has back-to-back passes; the mutant draw caught       covered
           29 of 30
-   R6     reset_core and reset_ahb pass, after odd and even access        covered
-          counts and in every wait state
-   R7     reset_ahb: a read and a write in the first cycle after          covered
+   R6     resets passes, after odd and even access counts and in every    covered
+          wait state
+   R7     resets: a read and a write in the first cycle after             covered
           release complete once
-   R8     reset_core: ready and valid outputs fall at the instant of      covered
+   R8     resets: ready and valid outputs fall at the instant of          covered
           assertion
    R9     config: writes while busy get ERROR and change nothing; pause,  covered
           drain, write and resume
@@ -115,4 +153,16 @@ The state of each cover, as measured, is given below.
           packets still to come, and drains
    S3     workload and all8 send Z-order 8x8 neighbor packets in header   covered
           order with early ones held back
+   H1     ahb_first and core_first hang on the RTL before the mend and    covered
+          pass after it; first transfer after an AHB reset 11 to 14 wait
+          states at the nominal clocks
+   H2     uses listed in run record R14; no test                          not tested
+   H3     core_first: 200 short core resets around a CTRL write at hclk   covered
+          10 and 4 ns; the write answered ERROR left CTRL at 1 on the
+          RTL before the mend, and never after it
+   H4     bound in the constraints; slack on R14's final database to      open
+          come
+   H5     structure in run record R14; no test                            not tested
+   H6     structure in run record R14; no test                            not tested
+   H7     structure in run record R14; no test                            not tested
    =====  ==============================================================  ========

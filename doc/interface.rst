@@ -16,8 +16,10 @@ the madoc_pal specification, section 3.
 1. Ports
 ========
 
-All ports are listed below. The core ports are timed on ``core_clk`` and the AHB
-ports on ``hclk``. The two clocks are asynchronous to each other.
+All ports are listed below. The core ports are timed on ``core_clk`` and the
+AHB ports on ``hclk``. The two clocks are asynchronous to each other, and any
+ratio between them is allowed with each clock at or below its nominal
+frequency. The wait-state and throughput figures hold at the nominal clocks.
 
 .. table::
 
@@ -25,8 +27,8 @@ ports on ``hclk``. The two clocks are asynchronous to each other.
    Port                  Dir    Clock   Function
    ====================  =====  ======  ===========================================
    ``core_clk``          in             core clock, 900 MHz
-   ``core_rst_n``        in             core reset, asserted low, asynchronous
-                                        assertion
+   ``core_rst_n``        in             core reset, asserted low at any time
+                                        for at least one ``core_clk`` period
    ``smp_tdata[127:0]``  in     core    sample beat, one 4x4 tile of one plane
    ``smp_tvalid``        in     core    sample beat valid
    ``smp_tready``        out    core    sample beat accepted
@@ -39,8 +41,9 @@ ports on ``hclk``. The two clocks are asynchronous to each other.
    ``res_tready``        in     core    result beat accepted
    ``res_tlast``         out    core    last beat of a result packet
    ``hclk``              in             AHB clock, 400 MHz
-   ``hresetn``           in     hclk    AHB reset, asserted low, released
-                                        synchronously to ``hclk``
+   ``hresetn``           in     hclk    AHB reset, asserted low at any time
+                                        for at least two ``hclk`` edges,
+                                        released synchronously to ``hclk``
    ``hsel``              in     hclk    AHB-Lite slave select
    ``haddr[11:0]``       in     hclk    byte address
    ``htrans[1:0]``       in     hclk    transfer type
@@ -58,10 +61,13 @@ ports on ``hclk``. The two clocks are asynchronous to each other.
    ====================  =====  ======  ===========================================
 
 A beat is transferred on a rising ``core_clk`` edge where valid and ready are
-both high. Every input is sampled by a register next to its pin. ``smp_tready``,
-``cmd_ready`` and ``res_tvalid`` come from registers that are ANDed with the
-core reset synchronizer output, so they fall as soon as ``core_rst_n`` is
-asserted, without waiting for a clock edge.
+both high. Each data input is sampled by a register next to its pin. ``hsel``,
+``htrans`` and ``hready`` decide in the same cycle whether the front end takes
+a transfer, ``smp_tvalid`` and ``cmd_valid`` also open the block clock gate,
+and the resets clear synchronizers. ``smp_tready``, ``cmd_ready`` and
+``res_tvalid`` come from registers that are ANDed with the core reset
+synchronizer output, so they fall as soon as ``core_rst_n`` is asserted,
+without waiting for a clock edge.
 
 Scan chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``hclk``. In
 functional mode ``test_mode`` and ``scan_en`` are held at 0.
@@ -87,8 +93,9 @@ high on beat 767 only.
 The beat that carries ``smp_tlast`` ends the superblock. If ``smp_tlast`` comes
 on any other beat than the 768th, or 768 beats pass without it, the sticky flag
 ``ERRORS.SAMPLE_FRAMING`` is set. Beats after the 768th are discarded up to and
-including the next beat with ``smp_tlast``. Tiles that a short superblock did
-not write keep stale contents.
+including the next beat with ``smp_tlast``. Without ``smp_tlast``, the 768th
+beat ends the superblock. Tiles that a short superblock did not write keep
+stale contents.
 
 2.3 Banks
 ---------
@@ -96,9 +103,10 @@ not write keep stale contents.
 The block holds two superblocks, in source banks A and B. Superblocks are
 numbered from 0 after reset and superblock s is loaded into bank A for even s
 and bank B for odd s. ``smp_tready`` is low while the bank that the next beat
-belongs to still holds an earlier superblock. A bank is released when the
-candidate that closes its superblock (header bit ``LAST``) has finished reading
-it, which is when that candidate's index pass ends.
+belongs to still holds an earlier superblock. Otherwise it is high, from the
+cycle after the bank is released. A bank is released when the candidate that
+closes its superblock (header bit ``LAST``) has finished reading it, which is
+when that candidate's index pass ends.
 
 With both banks full, the stream therefore waits, and it never overtakes the
 candidates: the first beat of superblock s + 2 is accepted only after the last
@@ -111,8 +119,9 @@ candidate of superblock s has finished its index pass.
 -----------
 
 Mode decision sends two packets for every candidate on one link: a header
-packet of one beat and a neighbor packet of three beats. ``cmd_data[3:0]``
-of the first beat of a packet gives its type.
+packet of one beat and a neighbor packet of three beats. ``cmd_data[3:0]`` of
+the first beat of a packet gives its type. The beats of a packet may be
+separated by idle cycles.
 
 The header packet is laid out as follows.
 
@@ -192,9 +201,10 @@ all three beats, with one flag event.
 ------------------------
 
 A candidate starts when its header has been accepted, its superblock has been
-fully loaded, the array has room for it and ``CTRL.PAUSE`` is 0. Its distance
-passes do not wait for the neighbor packet. Only the cache flags, the color
-bits and the costs wait for it, and they come last in the result packet.
+fully loaded, its plane minimum and maximum have been read, the array has room
+for it and ``CTRL.PAUSE`` is 0. Its distance passes do not wait for the
+neighbor packet. Only the cache flags, the color bits and the costs wait for
+it, and they come last in the result packet.
 
 4. Results
 ==========
@@ -290,8 +300,14 @@ register give an ERROR response and change nothing. So does a write to a
 read-only register.
 
 Every register sits in the core domain and is reached through a handshake, so
-each transfer has wait states, five to seven ``hclk`` cycles at the nominal
-clocks. An ERROR response is two cycles long, as AHB-Lite requires.
+each transfer that reaches the core has wait states, five to seven ``hclk``
+cycles at the nominal clocks. The first transfer after a reset of either domain
+is held until the core end of the handshake is out of reset and armed, which at
+the nominal clocks makes 11 to 14 wait states after an AHB reset. A transfer
+refused by the front end gets its ERROR after one wait state. An ERROR response
+is two cycles long, as AHB-Lite requires. ``hreadyout`` is high and ``hresp`` 0
+outside this slave's data phases and during AHB reset, from the first ``hclk``
+edge that samples ``hresetn`` low.
 
 The map is listed below.
 
@@ -309,6 +325,8 @@ The map is listed below.
    0x800 + 4i       RANK_COST i  RW    none      bits 11:0, i = 0 to 349
    ===============  ===========  ====  ========  ===================================
 
+Bits outside the listed fields read as 0 and are ignored on writes.
+
 STATUS holds the following fields.
 
 .. table::
@@ -316,11 +334,14 @@ STATUS holds the following fields.
    ======  ============  =================================================
    Bits    Field         Meaning
    ======  ============  =================================================
-   0       DRAINED       PAUSE is 1 and no started candidate is left
-   1       BUSY          a candidate is held or a result is being sent
+   0       DRAINED       PAUSE is 1 and every started candidate has sent its
+                         last result beat
+   1       BUSY          OUTSTANDING is not 0
    5:2     OUTSTANDING   headers accepted whose results have not ended
-   8       BANK_A_FULL   bank A holds a superblock
-   9       BANK_B_FULL   bank B holds a superblock
+   8       BANK_A_FULL   from the superblock's last beat until the bank is
+                         released
+   9       BANK_B_FULL   from the superblock's last beat until the bank is
+                         released
    ======  ============  =================================================
 
 ERRORS holds ``SAMPLE_FRAMING`` (bit 0), ``CMD_TYPE`` (bit 1), ``CMD_OVERFLOW``
@@ -333,7 +354,8 @@ LAMBDA and the rank-cost table are configuration. They have no reset value and
 keep their contents over a reset of either domain, so software writes them
 after power-up. A write to them is carried out only while ``STATUS.DRAINED`` is
 1. At any other time it gets an ERROR response and changes nothing. Reads are
-allowed at any time.
+allowed at any time. A candidate uses the configuration in force when it
+starts.
 
 To change the configuration in mid-traffic, software sets ``CTRL.PAUSE``, waits
 for ``STATUS.DRAINED``, writes, and clears ``CTRL.PAUSE``. While paused, the
@@ -375,29 +397,40 @@ The cases below are where requests meet on one address or resource.
 --------------
 
 ``core_rst_n`` clears the whole core domain except LAMBDA and the rank-cost
-table: both banks, the command queues, the palette queue, the map ring and
-``CTRL``, ``ERRORS`` and ``RESULTS``. From the instant it is asserted
-``smp_tready``, ``cmd_ready`` and ``res_tvalid`` are low. A result packet in
-progress ends without its remaining beats and without ``res_tlast``, and is
-never resumed. The entropy coder, which shares the core reset, drops such a
-packet. After the reset, the sample stream restarts at the first beat of a
-superblock, which becomes superblock 0, and mode decision holds eight credits.
+table: both banks, which are emptied and keep their contents, the command
+queues, the palette queue, the map ring and ``CTRL``, ``ERRORS`` and
+``RESULTS``. From the instant it is asserted ``smp_tready``, ``cmd_ready`` and
+``res_tvalid`` are low. ``smp_tready`` and ``cmd_ready`` are high from the
+third ``core_clk`` edge after ``core_rst_n`` rises (the fourth if the
+synchronizer's first stage goes metastable). A result packet in progress ends
+without its remaining beats and without ``res_tlast``, and is never resumed.
+The entropy coder, which shares the core reset, drops such a packet. After the
+reset, the sample stream restarts at the first beat of a superblock, which
+becomes superblock 0, and mode decision holds eight credits.
 
 On the AHB side a core reset cancels the transfer in progress with an ERROR
-response, and it is never carried out later. Every transfer whose address phase
-comes while the AHB side sees the core in reset also gets ERROR. The AHB side
-sees the core reset through a reset synchronizer on ``hclk``, so a transfer in
-the first ``hclk`` cycle after ``core_rst_n`` rises gets ERROR.
+response, and it is never carried out later. A write that the core carried out
+before the reset stays done, although it is answered ERROR. Every transfer
+whose address phase comes while the AHB side sees the core in reset also gets
+ERROR. The AHB side sees the core reset through the core domain's reset
+synchronizer, which releases on the second ``core_clk`` edge after
+``core_rst_n`` rises, then through its own synchronizer and one register on
+``hclk``. Transfers are therefore served from the address phase that ends on
+the fourth ``hclk`` edge after that release (one edge later for each first
+stage that goes metastable), the fifth to seventh edge after ``core_rst_n``
+rises at the nominal clocks. Earlier ones get ERROR. The first transfer served
+is held with wait states until the core end of the handshake is armed.
 
 6.2 AHB reset
 -------------
 
 ``hresetn`` is released synchronously to ``hclk`` and acts as a synchronous
 reset of the AHB front end. A transfer in the first cycle after its release is
-carried out normally. ``hresetn`` also clears the core's end of the register
-handshake through a reset synchronizer on ``core_clk``. A transfer that had not
-reached the core when ``hresetn`` was asserted is never carried out, and one
-that had reached it stays done. Core traffic is not affected.
+carried out normally, after the longer wait given in section 5.1. ``hresetn``
+also clears the core's end of the register handshake through a reset
+synchronizer on ``core_clk``. A transfer in progress when ``hresetn`` is
+asserted is carried out at most once, and whether it is carried out is free.
+Core traffic is not affected.
 
 6.3 Each reset alone
 --------------------

@@ -420,10 +420,28 @@ shift mode ``test_mode`` holds the gate open.
 
 Each domain has a reset synchronizer with asynchronous assertion and
 synchronous release. Everything else uses synchronous reset or none, because no
-ASAP7 scan flop has an asynchronous reset. The core reset reaches the ``hclk``
-domain, and ``hresetn`` the core domain, through a reset synchronizer each. The
-AHB front end takes ``hresetn`` directly as a synchronous reset, timed as an AHB
-input. What each reset does is given in the interface document, section 6.
+ASAP7 scan flop has an asynchronous reset, except the armed flag of the
+register handshake and ``hold_taken_q`` (section 7.3), which stay out of the
+scan chains like the synchronizers. ``hresetn`` reaches the core domain through
+a reset synchronizer. The core reset reaches the ``hclk`` domain through a
+synchronizer that the core domain's synchronizer output clears, so that one
+synchronizer decides whether a short pulse on ``core_rst_n`` is a reset, and
+both domains see it or neither does. The AHB front end takes ``hresetn``
+directly as a synchronous reset, timed as an AHB input. What each reset does is
+given in the interface document, section 6.
+
+A synchronizer output asserts at any point of its clock's cycle. Where it
+decides something that outlives the reset, it is therefore taken through one
+register first, so that a single flop decides. The front end reads the core
+reset through ``core_down_q``, and the core end of the handshake and the
+register writes read either reset through ``handshake_rst_q``. The armed flag
+and ``hold_taken_q``, which both synchronizers clear, feed only each other, the
+front end's synchronizers and ``execute_q``, and they are cleared together. The
+units of the core take the core reset directly as a synchronous reset. Their
+flops may see its assertion one edge apart, but ``core_rst_n`` is low for at
+least one ``core_clk`` period, so the synchronizer holds the reset for at least
+two edges, every flop is cleared before it ends and nothing that they held is
+kept.
 
 7.3 Register handshake
 ----------------------
@@ -433,11 +451,37 @@ request toggle. The core side, after two synchronizer stages, sees the toggle
 differ from its acknowledge, carries out the access, holds the read data and
 flips the acknowledge. The front end, after two stages, completes the transfer.
 
-A reset of either domain clears both toggles and both synchronizer chains.
-Because the chains restart at 0, each side sees the other's toggle at its reset
-value before any new request, so no access is repeated or invented. A transfer
-pending at a core reset is completed with ERROR, and every later one with ERROR
-until the front end sees the core out of reset.
+A reset of either domain clears both toggles and every synchronizer chain of
+the handshake, and the two ends leave reset independently. Three more flags,
+each through a two-stage synchronizer, keep a request from being lost, repeated
+or invented at any clock ratio:
+
+- The front end raises ``reset_hold_q`` on a reset of either side and drops it
+  once it sees ``hold_taken_q``, which the core end sets when it sees the hold.
+- The core end sets its armed flag (``armed_q``) only after it has taken the
+  hold and seen it fall, with its request chain at 0. A request sent on a stale
+  armed flag, before the front end saw a short core reset, has therefore been
+  cancelled before the core end can take it, even when a second reset comes
+  while an arm is still on its way to the front end.
+- The front end flips the request toggle only while it sees the armed flag.
+  Until then it holds the transfer with wait states.
+
+Either reset clears ``hold_taken_q`` and the armed flag asynchronously, and the
+front end holds its synchronizers of both in reset with its own. A transfer
+pending at a core reset is completed with ERROR, and every later one with
+ERROR until the front end sees the core out of reset.
+
+The front end clears its request toggle on the first ``hclk`` edge that sees
+``hresetn`` low, which may come right after the pin falls, and the core end
+could take that change as a request two ``core_clk`` edges (2.222 ns) later.
+That access must not write, so ``write_now`` takes ``handshake_rst_q``, which
+samples the core's copy of ``hresetn`` on the same edge. ``hresetn`` is
+bounded to 1.111 ns from the pin to the core synchronizer's clear pins, as
+``core_rst_n`` is to its own, which leaves about 1 ns for one clear arc and the
+gate into ``handshake_rst_q``. A read started that way changes nothing, so a
+transfer in progress at ``hresetn`` is carried out at most once. The same bound
+clears the armed flag and ``hold_taken_q`` before the front end samples them
+again after the release, at least one ``hclk`` period after the pin fell.
 
 7.4 Modes
 ---------
@@ -561,9 +605,13 @@ judges them on the extracted database and fails on a miss, naming the sink.
 ========
 
 Power is taken from three bench runs on the final netlist: full load (the
-workload), idle (clocks running, no candidates) and quarter load. Idle
-standard-cell power must be at most 15% of full load, and quarter load at most
-40%. These ratios come from clock gating and operand isolation alone: the
+workload), idle (clocks running, no candidates) and quarter load. The quarter
+run releases the samples and candidates of each of four superblocks at four
+times the full-load run's own cycles per superblock (its ``FIGURE
+superblock_cycles``), and its power window covers whole pace periods, those of
+superblocks 1 and 2, so that it holds their sample loading as the full-load
+window does. Idle standard-cell power must be at most 15% of full load, and
+quarter load at most 40%. These ratios come from clock gating and operand isolation alone: the
 block clock gate of section 7.1 stops the whole core clock tree when the block
 has no work, every unit's clock is gated when it has no work, every SRAM is
 clocked only when accessed, the rank-cost table is clocked only while written,
@@ -603,11 +651,16 @@ header's neighbor packet has not been sent. Its runs are listed below.
    big_then_small      a 64x64 followed by 8x8 candidates, prints the figure
    backpressure        random ``res_tready`` and ``smp_tvalid``
    config              configuration writes while busy and while paused
-   reset_core          core reset alone in mid-traffic, and access after it
-   reset_ahb           AHB reset alone in every handshake wait state, and access
-                       in the first cycle after it
-   idle                clocks running, no candidates (power)
-   quarter             candidates at a quarter of the workload rate (power)
+   resets              AHB reset alone in every handshake wait state, then core
+                       reset alone in mid-traffic, each with access after it, then
+                       the trials of ahb_first and core_first at the nominal clocks
+   ahb_first           read of RESULTS in the first cycle after an AHB reset of 1 to
+                       16 cycles, ``core_clk`` 2.0 ns, ``hclk`` 2.5 ns, random phase
+   core_first          back-to-back reads over a core reset of 1 to 4 cycles,
+                       ``core_clk`` 2.5 ns, ``hclk`` 1.111 ns, random phase, then
+                       core resets of 0.2 to 2 ns around a CTRL write, ``core_clk``
+                       1.111 ns, ``hclk`` 10 ns and 4 ns
+   quarter             samples and candidates paced per superblock (power)
    degenerate          one color, uniform chroma, two colors, ties, empty and
                        duplicate clusters, full cache hits
    wake                each sample beat and each header offered after an idle gap
@@ -615,7 +668,10 @@ header's neighbor packet has not been sent. Its runs are listed below.
                        the last result beat held back 0 to 24 cycles
    ==================  =============================================================
 
-The largest figure of the four throughput runs must be at most 14,700 cycles.
+Every register transfer must end within 2,000 ``core_clk`` cycles. The
+sign-off command takes at most 12 runs, so the idle run of the power
+measurement (clocks running, no candidates) is not among them. The largest
+figure of the four throughput runs must be at most 14,700 cycles.
 
 11. Measured figures of release 1.0
 ===================================

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
 .. r13_release.rst
-.. Run R13, the release run of release 1.1 (in progress)
+.. Run R13, the release run of release 1.1 (stopped)
 .. ----------------------------------------------------------------------------
 
 ==================================================
-Run R13: release run of release 1.1 (in progress)
+Run R13: release run of release 1.1 (stopped)
 ==================================================
 
 1. What runs
@@ -41,6 +41,9 @@ because the stage inputs are the same.
    clock reports       94, 81      SS, FF
    ==================  ==========  ======================================
 
-Global route was running when this record was written. The rest of
-the flow, the sign-off command, the project's own checks, the hand-off
-views and the ``--release`` run have not run yet.
+Global route was running when the working session ended, which stopped
+the run. Its build folder did not survive to the next session, so R13 ended
+at the clock tree stage. The detailed route, the sign-off command, the
+project's own checks, the hand-off views and the ``--release`` run never ran
+on it, and release 1.1 was never signed off. The register handshake mend of
+run R14 changed the RTL after it, so R13 is not resumed.

@@ -51,6 +51,11 @@ synthesis. Each run has a record in this folder.
    R11d  eef449e     8c90599            final         +3.4       0           +3.1      0         0      17,032
    R12a  eef449e     7d240c1            clock tree    +9.8       0           --        --        --     17,032
    R12b  eef449e     03749a3            final         +3.8       0           +7.8      0         0      17,032
+   R13   eef449e     03749a3            clock tree    --         --          --        --        --     17,032
+   R14a  7996ff6     7996ff6            clock tree    -19.8      -19.8       --        --        --     --
+   R14b  0ce675b     0ce675b            clock tree    stopped    --          --        --        --     --
+   R14c  46811d9     46811d9            global place  stopped    --          --        --        --     --
+   R14   cdcfd10     cdcfd10            in progress   --         --          --        --        --     --
    ====  ==========  =================  ============  =========  ==========  ========  ========  =====  =========
 
 The RTL column gives the commit whose ``rtl/`` the run synthesized; P3 took
@@ -77,5 +82,6 @@ and ``constraints/`` match the scripts that ran.
 - R10 (release run of release 1.0 from a clean checkout: load-sized clock gates, output buffers at their pins, the routed ECO's reroute to a clean route, SIGNOFF PASS, hand-off views): ``r10_release.rst``; read-out of its late clock sinks: ``r10_clock_readout.rst``
 - R11a to R11 (one trunk buffer, late leaves on branches of their own, insertion 334.1 ps at SS; the ECO's route not clean): ``r11_clock_tail.rst``
 - R11d (route repair after the ECO, one router run a process, 112 violations to 0 on R11): ``r11_route_repair.rst``
-- R13 (release run of release 1.1 from a clean clone of ``7f678b3``, in progress): ``r13_release.rst``
+- R13 (release run of release 1.1 from a clean clone of ``7f678b3``, stopped at the clock tree stage when its build folder was lost): ``r13_release.rst``
 - R12a and R12b (clock pin slew of R11d read out: gates hung on a register leaf; taps that drive no register, register leaves split at 60 um; R12b routed, recorded, 328.2 ps of insertion at SS): ``r12_register_leaves.rst``
+- R14a to R14c and R14 (register handshake mend: three attempts stopped after reviews and a harness sweep found faults, R14 of ``cdcfd10`` in progress): ``r14_handshake.rst``

@@ -1,0 +1,167 @@
+.. ----------------------------------------------------------------------------
+.. r14_handshake.rst
+.. Run R14, register handshake mend and its layout
+.. ----------------------------------------------------------------------------
+
+==================================================
+Run R14: register handshake mend and its layout
+==================================================
+
+1. Fault
+========
+
+The two ends of the register handshake left reset independently, and
+nothing linked them. The front end took a transfer and flipped the request
+toggle without knowing whether the core end was out of reset and armed. The
+core end armed only after its request chain had shown the toggle at 0, so a
+request flipped before that was never seen, the acknowledge never came and
+``hreadyout`` stayed low for good. This hung the bus on the first transfer
+after an AHB reset (``core_clk`` 2.0 ns, ``hclk`` 2.5 ns, and at the nominal
+clocks when ``hresetn`` reached the core late in its ``hclk`` cycle) and on
+transfers right after a core reset (``core_clk`` 2.5 ns, ``hclk`` 1.111 ns).
+
+A second fault sat in the same module. The outputs of the reset synchronizers
+assert at any point of the cycle, and two of them entered the next-state logic
+of several flops directly. On ``hclk``, ``front_q``, ``resp_q`` and ``req_q``
+could take a core reset on different edges, which can answer OKAY for a
+transfer that the interface cancels with ERROR. On ``core_clk``, ``write_now``
+took the core reset directly and drove the enable of the 16 LAMBDA flops and
+the rank-cost table's write, so a core reset in the cycle of a configuration
+write could leave a word of mixed bits that is kept over resets.
+
+2. Mend
+=======
+
+The first mend (``7996ff6``) cleared the core end's armed flag (``armed_q``)
+asynchronously with either reset synchronizer and passed it to ``hclk``
+through a two-stage synchronizer (``u_armed_sync``). The front end held a
+transfer in its check state, with wait states, until it saw the flag, and only
+then flipped the request toggle. Each synchronizer output that decides
+something that outlives the reset went through one register first, and
+``hresp`` was decoded from the front end's state, which has a second error
+state in place of ``resp_q``.
+
+A review of that design, worked case by case with a harness of its own,
+found three more faults, so its layout (R14a) was stopped at global route:
+
+- After a short core reset the core end re-armed before the front end saw
+  the reset. A write sent on the front end's stale flag was carried out, and
+  the front end's reset of the toggle was taken as a second request. At
+  ``core_clk`` 1.111 ns and ``hclk`` 10 ns the write was answered ERROR and
+  still set CTRL.PAUSE.
+- ``start``, which takes the asynchronously cleared flag, was sampled by
+  ``execute_q`` and by the capture gate's latch, so an access could start
+  without its capture.
+- With ``hresetn`` asserted just before an ``hclk`` edge and 2.6 ns of delay
+  inside the block (the bound of ``7996ff6``), the core end took the front
+  end's reset of the toggle as a request and repeated the last write.
+
+The second mend (``0ce675b``) added ``front_clear_q``, registered by the
+front end while it saw no armed flag and its toggle at 0, and let the core end
+arm only after seeing it. The capture gate opened on the pending request
+alone, so only ``execute_q`` samples the armed flag. ``hresetn`` was bounded to
+1.111 ns inside the block again (2.211 ns from its launching edge), now
+because the armed flag must fall before the core end can act on the front
+end's reset of its toggle, two ``core_clk`` edges after that edge. Its layout
+(R14b) was stopped at the clock tree stage, because the review harness, run
+with random core resets of 0.2 to 300 ns and up to 1.1 ns of skew between the
+two synchronizers, still failed at ``core_clk`` 1.111 ns:
+
+.. table::
+
+   ===============  ===========================  ===========================
+   ``hclk``         ``0ce675b``, faults a run    ``46811d9``, faults a run
+   ===============  ===========================  ===========================
+   10 ns            4 to 12 in 5 runs            0 in 6 runs
+   20 ns            12 to 39 in 5 runs           0 in 6 runs
+   2.5 and 4 ns     0                            0
+   ===============  ===========================  ===========================
+
+After a first reset the core end had armed, and its flag was still on its way
+to the front end, whose ``front_clear_q`` came from the old ``armed_seen`` of 0.
+A second short reset let the core end re-arm on that value while the front end
+still held the first arm, and a write sent on it was carried out twice.
+
+The third mend (``46811d9``) replaces that flag with a reset hold. The front
+end raises ``reset_hold_q`` on a reset of either side and drops it once it sees
+``hold_taken_q``, which the core end sets when it sees the hold. The core end
+arms only after it has taken the hold and seen it fall, with its request chain
+at 0. ``hold_taken_q`` and ``armed_q`` are cleared at once by either reset, and
+the front end holds its synchronizers of both in reset with its own. The
+harness cases of the review repeat clean on it, and with the ``hresetn`` path
+modeled at 1.511 ns (the bound and 0.4 ns of clear arcs) at every lead tried
+from 10 ps to 2 ns, where the same model at 2.789 ns repeats the write. The
+first transfer after an AHB reset takes 11 to 14 wait states at the nominal
+clocks (bench run resets), against 5 to 6 before the mend.
+
+A second review of the third mend, with a harness of its own (independent
+delays of up to 1.511 ns on each reset path, first stages that take an extra
+edge, resets fired right after handshake events), found no fault in 660 runs
+within the stated bounds, and two at their edges. Its layout (R14c) was
+stopped at global placement:
+
+- A pulse on ``core_rst_n`` near the minimum width could clear one of the two
+  synchronizers and not the other. Taken by the core side alone, the bus hung;
+  taken by the ``hclk`` side alone, the last write was carried out again.
+- The race after an asynchronous ``hresetn`` rested on the clear arcs from the
+  synchronizer to ``armed_q``, which the sign-off command does not time
+  (``sta_preset_clear_arcs_enabled`` is 0). With 2.3 ns from the pin to the
+  flag the last write was repeated, at 2.2 ns not.
+
+The final RTL (``f476ecc``, and ``cdcfd10``, which writes one next state of
+the front end as an if/else because Icarus would not build the four-state
+reset check with an enum taken from a ternary) takes the ``hclk`` copy of the
+core reset from the core domain's synchronizer output, so one synchronizer
+decides, and ``write_now`` takes ``handshake_rst_q``, the registered reset of
+either side, so an access started on the front end's reset of its toggle
+cannot write. The new clear path from ``core_clk`` into ``u_hclk_core_reset``
+is bounded to 1.111 ns (110.8 ps on the placed database of R14, 1,017.3 ps of
+slack). Transfers after a core reset are now served from the fifth to seventh
+``hclk`` edge after ``core_rst_n`` rises at the nominal clocks (bench run
+resets).
+
+Zero-delay simulation cannot show the second fault, so every use of the three
+reset synchronizer outputs is listed below, before and after the mend.
+
+.. table::
+
+   ===================  =======================================  =======================================
+   Output               Before                                   After
+   ===================  =======================================  =======================================
+   ``hclk_core_rst_n``  ``core_down`` into ``refuse``, the       ``core_down_q``, one register on
+   (``hclk``)           next state of ``front_q`` and            ``hclk``, feeds all of these and the
+                        ``resp_q``, ``down_q``, and the reset    resets of ``u_armed_sync``,
+                        of ``req_q`` and ``u_ack_sync``; its     ``u_hold_taken_sync`` and
+                        synchronizer cleared from the pin        ``reset_hold_q``; its synchronizer
+                                                                 cleared from ``core_rst_n_sync``
+   ``hreset_core_n``    reset of ``u_req_sync``, ``settle_q``,   ``handshake_rst_q``, one register,
+   (``core_clk``)       ``armed_q``, ``execute_q``,              resets the handshake and blocks
+                        ``reply_q`` and ``ack_q``                ``write_now``; the clear pins of
+                                                                 ``armed_q`` and ``hold_taken_q``
+   ``rst``, the core    the same handshake reset;                ``handshake_rst_q`` and the clear
+   reset                ``write_now``, hence the LAMBDA          pins of ``armed_q`` and
+   (``core_clk``)       enable, the rank-cost write and          ``hold_taken_q``; the rest
+                        ``CTRL``, ``ERRORS`` writes              unchanged (below)
+   ``rst``, unchanged   enable of the register clock gate and    unchanged: one latch decides each
+                        of the block and unit clock gates;       gate, the ports fall at once as the
+                        AND into ``smp_tready``, ``cmd_ready``   interface requires, and every flop
+                        and ``res_tvalid``; synchronous reset    that takes the reset is cleared by
+                        of ``CTRL``, ``ERRORS``, ``RESULTS``     its second edge, so nothing that it
+                        and every unit of the core               held is kept
+   ===================  =======================================  =======================================
+
+3. Layout
+=========
+
+R14 is a clean clone of ``cdcfd10`` with an empty build folder, running
+``make flow-all THREADS=8``, then ``make signoff`` and ``make handoff``. It
+started at 23:20 UTC on 2026-12-24 and spans working sessions, resumed stage
+by stage from its build folder. On the placed database of ``f476ecc`` (the
+same netlist), the new clear path into ``u_hclk_core_reset`` has 110.8 ps of
+delay against its 1.111 ns bound, and ``hresetn`` reaches the core
+synchronizer's clear pin 4.3 ps after the pin (1,104.3 ps with the AHB input
+delay, against 2,211 ps).
+
+The timing, clock, power, scan and sign-off figures of R14, and the clear
+arcs from the synchronizers to ``armed_q`` on its final database, have not
+been measured yet.

@@ -22,113 +22,65 @@ at SS was 364.0 ps against 350 ps
 command read `signoff/pending` at `d0fb8ac`, which differs from `171a0a9`
 only in that list and in one paragraph of the specification.
 
-**Release 1.1** (issue 17) has its release commit, `7f678b3`, but is not
-signed off yet: the release run of that commit has not ended (see below).
-The figures in this README are from the development run R12b of the same
-flow, unless a row names R10. The layout picture is R12b's final database
-(`make picture`). Run records are in [runs/](runs/runs.rst).
+**Release 1.1** (release commit `7f678b3`) was never signed off. Its
+release run R13 reached the clock tree stage, and its build folder was lost
+with the machine before detailed routing
+([runs/r13_release.rst](runs/r13_release.rst)).
 
-## Release 1.1, in progress
+## Current state
 
-Release 1.1 closes core clock insertion at SS, makes the clock report judge
-its targets, gives chip integration early and late Liberty models per
-corner, and renews the run record. Its flow changes:
+The register handshake has since been mended in the RTL (`7996ff6` to
+`cdcfd10`, [runs/r14_handshake.rst](runs/r14_handshake.rst)). A transfer in
+the first cycle after a reset of either domain could hang the bus, and the
+reset synchronizer outputs entered the logic of several flops at once. The
+front end now sends a request only once it sees the core end armed after a
+reset hold that both ends take part in, the hclk copy of the core reset is
+taken from the core domain's synchronizer, and each synchronizer output that
+decides beyond the reset passes one register. The first transfer after an
+AHB reset takes 11 to 14 wait states at the nominal clocks. The quarter-load
+power run is now paced at four times the full-load run's own cycles per
+superblock, samples included, and the clock report judges the SLVT share.
 
-- The final clock report judges 350 ps of insertion and 80 ps of skew at SS
-  and FF over every core clock sink and fails on a miss (`476f06d`).
-- One buffer drives the trunk gate, and late leaves get branches of their
-  own (`0d0f52c`, [runs/r11_clock_tail.rst](runs/r11_clock_tail.rst)).
-- A route repair stage after the routed ECO reroutes every net within
-  0.5 um of a router violation, each router run in a process of its own
-  (`8c90599`, [runs/r11_route_repair.rst](runs/r11_route_repair.rst)).
-- No clock gate hangs on a leaf buffer that drives registers, and a register
-  leaf wider than 60 um gets one driver a part (`03749a3`,
-  [runs/r12_register_leaves.rst](runs/r12_register_leaves.rst)). This fixed
-  the clock pin slew miss of the development run R11d (71.2 ps at TT
-  against 60 ps on 9 register clock pins).
-- The early and late Liberty pairs are written per corner and checked as a
-  chip reads them (`adc929c`; section 9 of the integration notes).
-
-R12b ran the flow of `03749a3` in a development folder; its stages before
-the clock tree were kept from `7d240c1`, which differs only in a setting
-that the clock tree stage alone reads, and a clean clone of the same flow
-repeats them byte for byte through the clock tree stage. On R12b's final,
-extracted database:
-
-- The final clock report passes every limit: core insertion 328.2 ps at SS
-  (`u_rank_table/entry[532]_reg/CLK`) and 232.2 ps at FF, skew 47.7 ps and
-  44.8 ps.
-- The sign-off command (`signoff run signoff/madoc_pal.toml -j 8 --record`,
-  with the old pending list) passed 27 checks and failed `clocks` only on
-  its item for the pending slew row, under which nothing failed any more
-  (52.1 ps at TT, 0 of 22,641 register clock pins over 60 ps). It wrote
-  `runs/signoff.csv`.
-- The project's own checks pass: scan shift 16 of 16, the four-state reset
-  check 24 of 24, the floorplan check 0 failed, the power ratios 4.1% idle
-  and 38.3% at quarter load. `make handoff` wrote and checked every view,
-  the early and late Liberty arcs within 0.5 ps of the block and never
-  optimistic at SS and FF (6,380 clock-to-output figures of each kind per
-  corner).
-
-The release commit `7f678b3` holds that record and an empty pending list.
-Run again on R12b with that empty list (`signoff run
-signoff/madoc_pal.toml -j 8 --out build/signoff_empty`, 3,862 s), the
-sign-off command gives SIGNOFF PASS: 29 passed, `record` 16 of 16 against
-the renewed file. R12b is a development run, so this does not sign off the
-release.
-
-The release run is a clean clone of `7f678b3` with an empty build folder,
-running `make signoff THREADS=8` and then `make handoff` and `signoff run
-signoff/madoc_pal.toml --release`. This machine runs the flow about twice
-as slowly as the one of R10 and R11 (synthesis 501 s against 244 s, the
-clock tree stage 2,255 s against 869 s), so a run from synthesis to the
-sign-off command takes about nine to eleven hours, longer than one working
-session. The release run therefore spans sessions, resumed stage by stage
-from its build folder; its stages rerun only when their inputs' content
-changes. It started at the release commit and had not ended when this was
-written; through the clock tree stage each of its outputs has the same
-SHA-256 as R12b's ([runs/r13_release.rst](runs/r13_release.rst)). Until it passes, release 1.1 is not signed off, and the
-specification's measured figures, the integration notes' insertion table
-and views, and two rows of the design review still give release 1.0's.
+The macro is being laid out again for this RTL in run R14, a clean clone of
+`cdcfd10` running `make flow-all THREADS=8` and then `make signoff` and
+`make handoff`. It had not reached detailed routing when this was written,
+so no layout figure of the current RTL exists yet. In the table below, the
+rows judged on the RTL give the current RTL's figures (commit `cdcfd10`), and
+every layout row gives R12b's, the development run of release 1.1's flow on
+the RTL before the mend (RTL `eef449e`, flow `03749a3`), as does the layout
+picture. Those rows are not
+true of the current design until R14 has ended, and they say so.
 
 ## Targets
 
-The table below gives each target against its measured figure, from the
-development run R12b of release 1.1's flow (RTL `eef449e`, flow `03749a3`,
-the flow of the release commit `7f678b3`): its sign-off run with
-`--record`, and the project's own checks and `make handoff` on its final
-database. Release 1.0's figures from R10 are in
-[runs/r10_release.rst](runs/r10_release.rst).
-
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Cycles per superblock, largest of four throughput runs | 14,700 | 14,427 (big_then_small); workload 13,685 | R12b, `bench`, `goals` | met |
-| Bench runs passing on the RTL | 12 of 12 | 16 of 16 items | R12b, `bench` | met |
-| Bench runs on the synthesized and final netlists | every run | 24 of 24 items | R12b, `gatesim` | met |
-| Mutants caught, all modules / control | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%) | R12b, `mutants` | met |
-| Line and branch coverage | 90% / 90% | 100% / 99.4% (684 of 688) | R12b, `coverage` | met |
-| Die area | 54,300 to 55,350 um2 | 54,869 um2 (285.82 x 191.97 um) | R12b, `goals`, `placement` | met |
-| Starting utilization, aspect | 54%, 1.5:1 | 0 failed in the floorplan check | R12b, `make check-floorplan` | met |
-| Setup at SS, routed, extracted | 0 ps | +3.8 ps (`u_palette/fmt_pointer[1]_reg` into `u_cache/v_zeros_q[2]_reg`); -28.5 ps before the ECO | R12b, `slack` | met |
-| Hold at SS, TT and FF, routed, extracted | 0 ps | +25.7 ps at SS, +16.6 ps at TT, +7.8 ps at FF; -6.2 ps at FF before the ECO | R12b, `slack` | met |
-| Core insertion delay, every sink, SS / FF | 350 ps | 328.2 ps / 232.2 ps (R10: 364.0 ps / 261.6 ps) | R12b, clock report | met |
-| Core skew, every sink, SS / FF | 80 ps | 47.7 ps / 44.8 ps | R12b, clock report | met |
-| SLVT share of cells | 25% | 15.8% of 127,534 cells | R12b, clock report | met |
-| Clock pin slew at TT, port skew | 60 ps, `clocks` | 52.1 ps, 0 of 22,641 register clock pins over; core port skew 22.5 ps at SS against 55.6 ps | R12b, `clocks` | met |
-| Slew, capacitance at SS, TT, FF | Liberty | 0 pins over; worst slew 298.3 ps at SS against 320 ps | R12b, `electrical` | met |
-| DRC (kit deck), LVS, routing | clean | `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | R12b | met |
-| Static IR drop per rail | 3% | 2.20% on VDD (15.4 mV), 1.82% on VSS, ideal supplies on the M9 pins | R12b, `ir` | met |
-| Power, every mode | `power` | 46.27 mW at TT on the workload (estimate: abstract SRAM views) | R12b, `power` | met |
-| Idle / quarter-load standard-cell power | 15% / 40% of full load | 4.1% / 38.3% (estimate: abstract SRAM views) | R12b, `tests/power` | met |
-| Clock domain crossings | `crossings` | 6 of 6 items | R12b, `crossings` | met |
-| Scan shift through every chain, routed netlist | 8 chains | 16 passed, 0 failed | R12b, `tests/scan_shift` | met |
-| Four-state reset check (Icarus) | no unknown control output | 24 of 24 checks | R12b, `make reset-x` | met |
-| Final netlist equal to the synthesized one | proved | 6 of 6 items | R12b, `equiv` | met |
-| Final netlist against the RTL | proved | 7 of 7 items; 441 of 69,369 compare points rest on 20,000 random cycles | R12b, `rtl` | met |
-| Figures against `runs/signoff.csv` | within 2% | 16 of 16 on R12b's second run, against the file that its first run wrote (`--record`); the release run compares a clean build against it | R12b, `record` | met on R12b; the release run is open |
-| Hand-off views | written and checked | every view; early and late Liberty arcs within 0.5 ps of the block and never optimistic at SS and FF | R12b, `make handoff` | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS with the empty pending list (29 passed); the recorded run before it failed `clocks` only because its pending slew row had nothing left under it | R12b | met on R12b; the release run is open |
-| Placed cells, planned size | 50,000 | 127,534 cells in the final database (117,910 without buffers and ties, `size`) | R12b | over plan, see below |
+| Cycles per superblock, largest of four throughput runs | 14,700 | 14,427 (big_then_small); workload 13,685 | `cdcfd10`, `bench`, `goals` | met on the RTL |
+| Bench runs passing on the RTL | 12 of 12 | 16 of 16 items, new runs resets, ahb_first and core_first | `cdcfd10`, `bench` | met on the RTL |
+| Bench runs on the synthesized and final netlists | every run | 24 of 24 items on R12b | R12b, `gatesim` | open on the current RTL |
+| Mutants caught, all modules / control | 85% / 70% | MUTANTS | CI of `cdcfd10`, `mutants` | met on the RTL |
+| Line and branch coverage | 90% / 90% | COVERAGE | CI of `cdcfd10`, `coverage` | met on the RTL |
+| Die area | 54,300 to 55,350 um2 | 54,869 um2 (285.82 x 191.97 um) | R12b, `goals`, `placement` | met on R12b; the outline is unchanged |
+| Starting utilization, aspect | 54%, 1.5:1 | 0 failed in the floorplan check | R12b, `make check-floorplan` | open on the current RTL |
+| Setup at SS, routed, extracted | 0 ps | +3.8 ps on R12b | R12b, `slack` | open on the current RTL |
+| Hold at SS, TT and FF, routed, extracted | 0 ps | +25.7 / +16.6 / +7.8 ps on R12b | R12b, `slack` | open on the current RTL |
+| Core insertion delay, every sink, SS / FF | 350 ps | 328.2 ps / 232.2 ps on R12b | R12b, clock report | open on the current RTL |
+| Core skew, every sink, SS / FF | 80 ps | 47.7 ps / 44.8 ps on R12b | R12b, clock report | open on the current RTL |
+| SLVT share of cells | 25% | 15.8% of 127,534 cells on R12b, read without a verdict then | R12b, clock report | open on the current RTL |
+| Clock pin slew at TT, port skew | 60 ps, `clocks` | 52.1 ps; core port skew 22.5 ps at SS on R12b | R12b, `clocks` | open on the current RTL |
+| Slew, capacitance at SS, TT, FF | Liberty | 0 pins over on R12b | R12b, `electrical` | open on the current RTL |
+| DRC (kit deck), LVS, routing | clean | `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 on R12b | R12b | open on the current RTL |
+| Static IR drop per rail | 3% | 2.20% on VDD, 1.82% on VSS on R12b | R12b, `ir` | open on the current RTL |
+| Power, every mode | `power` | 46.27 mW at TT on R12b (estimate: abstract SRAM views) | R12b, `power` | open on the current RTL |
+| Idle / quarter-load standard-cell power | 15% / 40% of full load | R12b's 4.1% / 38.3% came from a quarter run at 23% of the full-load rate, so they show nothing | none yet | open |
+| Clock domain crossings | `crossings` | 6 of 6 items on R12b | R12b, `crossings` | open on the current RTL |
+| Scan shift through every chain, routed netlist | 8 chains | 16 passed on R12b | R12b, `tests/scan_shift` | open on the current RTL |
+| Four-state reset check (Icarus) | no unknown control output | 24 of 24 checks | `cdcfd10`, `make reset-x` | met on the RTL |
+| Final netlist equal to the synthesized one, and against the RTL | proved | on R12b | R12b, `equiv`, `rtl` | open on the current RTL |
+| Figures against `runs/signoff.csv` | within 2% | the file holds R12b's figures | R12b, `record` | open; renewed from R14 |
+| Hand-off views | written and checked | every view on R12b | R12b, `make handoff` | open on the current RTL |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS on R12b (29 passed) | R12b | open on the current RTL |
+| Placed cells, planned size | 50,000 | 127,534 cells in R12b's final database (117,910 without buffers and ties, `size`) | R12b | over plan, see below |
 
 The planned size of about 50,000 placed cells does not hold: synthesis at the
 smallest lane count gives 127,100 mapped ASAP7 cells, and the tree's gate
@@ -139,34 +91,42 @@ the scan netlist at 54% and 1.5:1, which the floorplan check holds.
 ## Open items
 
 Each miss of the project's own checks has a row in `signoff/pending`
-without a colon. The list is empty at the release commit `7f678b3`: on
-R12b the final clock report passes at SS and FF, and the sign-off command
-found nothing failing under the slew row. In short:
+without a colon. The list is empty, because no check has run on a layout of
+the current RTL yet. In short:
 
-- The release run of release 1.1 (`make signoff` and `make handoff` from a
-  clean checkout of `7f678b3`, then `signoff run --release`) has not ended;
-  until it passes, release 1.1 is not signed off and `--release` has not
-  run. The specification's measured figures, the integration notes'
+- Run R14 (layout of `cdcfd10`) has not ended. Until `make signoff` on it
+  gives SIGNOFF PASS and its own checks pass, the current design is not
+  signed off, and every layout row above is R12b's. The quarter-load ratio,
+  measured the corrected way, exists only as a preview on an earlier
+  attempt's clock tree database with placement parasitics (38.6%, close to
+  the 40% limit); a miss on R14's final database goes in `signoff/pending`
+  with its figure.
+- The clear arcs from a reset synchronizer to the handshake's armed flag are
+  not timed by the sign-off command (preset and clear arcs are off in its
+  timer). The design no longer depends on them for the write block after an
+  AHB reset, and the reset hold tolerates them up to about 1 ns; the figure
+  on R14's database is still to be read out.
+- Three zero-delay-invisible faults of the handshake (design review H2, H5
+  to H7) are mended by structure and have no test; the run record lists
+  each use of the reset synchronizer outputs before and after.
+- The specification's measured figures (section 11), the integration notes'
   insertion table and views, and the design review's rows on the index
   lanes' loop timing and the cell estimate still give release 1.0's
   figures from R10.
-- Setup closes at +3.8 ps on R12b after the routed ECO (-28.5 ps before it).
-  The palette sort queue's pointer fanout (a 4:1 select of a 280-bit entry),
-  the worst path of R7 to R9, is unchanged in the frozen RTL.
 - The routed ECO's router still restarts in its own session after DRT-1231
   and can stall there (R11: 112 violations). The route repair stage after
   it cleans that up, but each of its stops on DRT-1231 costs a whole router
   run of about 55 minutes (R12b's ECO had no such stop).
 - Nine free registers of `u_ahb` land about 20 ps after the median at the
   clock tree stage, and the trim of the tree builder's delay buffers does
-  not remove one; the cause was not found. No limit is missed by it (on
-  R12b's final database the latest sink is in `u_rank_table`).
-- Two drawn mutants survive that change no output: the rank-cost table's
-  `read_offset >= 70` with bit 0 inverted (70 is even) and one term of a
+  not remove one; the cause was not found. No limit was missed by it on
+  R12b.
+- Three drawn mutants survive that change no output: the rank-cost table's
+  `read_offset >= 70` with bit 0 inverted (70 is even), one term of a
   formatter word gate's enable that another term implies (a formal proof
-  over the formatter and the map banks shows it). A third, a bit of the
-  block gate's hold counter, keeps the core clock running and changes
-  power only, which the bench cannot see at the ports. The bars are met.
+  over the formatter and the map banks shows it), and a bit of the block
+  gate's hold counter, which keeps the core clock running and changes power
+  only, which the bench cannot see at the ports. The bars are met.
 
 ## Using the repository
 
