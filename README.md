@@ -58,8 +58,8 @@ true of the current design until R14 has ended, and they say so.
 | Cycles per superblock, largest of four throughput runs | 14,700 | 14,427 (big_then_small); workload 13,685 | `cdcfd10`, `bench`, `goals` | met on the RTL |
 | Bench runs passing on the RTL | 12 of 12 | 16 of 16 items, new runs resets, ahb_first and core_first | `cdcfd10`, `bench` | met on the RTL |
 | Bench runs on the synthesized and final netlists | every run | 24 of 24 items on R12b | R12b, `gatesim` | open on the current RTL |
-| Mutants caught, all modules / control | 85% / 70% | MUTANTS | CI of `cdcfd10`, `mutants` | met on the RTL |
-| Line and branch coverage | 90% / 90% | COVERAGE | CI of `cdcfd10`, `coverage` | met on the RTL |
+| Mutants caught, all modules / control | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%); the same three survivors as before | CI of `cdcfd10`, `mutants` | met on the RTL |
+| Line and branch coverage | 90% / 90% | 100% (1,696 of 1,696) / 99.4% (688 of 692) | CI of `cdcfd10`, `coverage` | met on the RTL |
 | Die area | 54,300 to 55,350 um2 | 54,869 um2 (285.82 x 191.97 um) | R12b, `goals`, `placement` | met on R12b; the outline is unchanged |
 | Starting utilization, aspect | 54%, 1.5:1 | 0 failed in the floorplan check | R12b, `make check-floorplan` | open on the current RTL |
 | Setup at SS, routed, extracted | 0 ps | +3.8 ps on R12b | R12b, `slack` | open on the current RTL |
@@ -157,8 +157,9 @@ the release commit `8f97748` with an empty HOME on an otherwise idle
 machine (also 12 min 22 s on `171a0a9` beside the release run's synthesis
 and placement), while the tests take about 10 to 16 minutes. On the slower
 machine of R12 it took 24 min 47 s on `5e5d3cc`, beside a detailed route
-on ten threads, and 24 min 25 s on `cb51fec`, beside the release run's
-synthesis and floorplan.
+on ten threads, 24 min 25 s on `cb51fec`, beside the release run's
+synthesis and floorplan, and 26 min 42 s on `cdcfd10`, beside R14's
+synthesis and placement.
 
 `make handoff` writes every view that chip integration receives (GDS, LEF
 abstract, netlists, SPEF, standalone SDC and Liberty models at SS and FF)
