@@ -427,7 +427,9 @@ a reset synchronizer. The core reset reaches the ``hclk`` domain through a
 synchronizer that the core domain's synchronizer output clears, so that one
 synchronizer decides whether a short pulse on ``core_rst_n`` is a reset, and
 both domains see it or neither does. The AHB front end takes ``hresetn``
-directly as a synchronous reset, timed as an AHB input. What each reset does is
+directly as a synchronous reset, timed as an AHB input. An assertion between
+edges may be taken by its flops one edge apart, which leaves nothing behind
+because ``hresetn`` stays low for at least two edges. What each reset does is
 given in the interface document, section 6.
 
 A synchronizer output asserts at any point of its clock's cycle. Where it
