@@ -162,6 +162,29 @@ delay against its 1.111 ns bound, and ``hresetn`` reaches the core
 synchronizer's clear pin 4.3 ps after the pin (1,104.3 ps with the AHB input
 delay, against 2,211 ps).
 
-The timing, clock, power, scan and sign-off figures of R14, and the clear
-arcs from the synchronizers to ``armed_q`` on its final database, have not
-been measured yet.
+Its stages so far are listed below.
+
+.. table::
+
+   ==================  ==========  ==========================================
+   Stage               Time (s)    Result
+   ==================  ==========  ==========================================
+   synthesis           611         beside CI
+   floorplan, PDN      33, 199
+   global placement    1,401       setup +22.2 ps
+   detail placement    109         setup +18.7 ps, TNS 0
+   clock tree          3,016       setup -25.9 ps after repair, 2,172 hold
+                                   buffers, SLVT 15.7% of 127,334 cells
+   ==================  ==========  ==========================================
+
+The clock report at the clock tree stage (placement parasitics) gives core
+insertion 364.8 ps at SS at ``u_source/u_src_y_a/u_ram/clk`` and skew
+157.4 ps, against 350 and 80 ps. This is the stage before global route, which
+feeds each SRAM gate from the root through a branch of its own and delays the
+early leaves (R12b: 332.0 ps and 43.1 ps at global route), so it decides
+nothing yet. Global route was running when the working session ended, which
+stops the run; it resumes there.
+
+The timing, clock, power, scan and sign-off figures of R14's final database,
+and the clear arcs from the synchronizers to ``armed_q`` on it, have not been
+measured yet.

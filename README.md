@@ -43,8 +43,9 @@ superblock, samples included, and the clock report judges the SLVT share.
 
 The macro is being laid out again for this RTL in run R14, a clean clone of
 `cdcfd10` running `make flow-all THREADS=8` and then `make signoff` and
-`make handoff`. It had not reached detailed routing when this was written,
-so no layout figure of the current RTL exists yet. In the table below, the
+`make handoff`. It was in global route when this was written (detail
+placement setup +18.7 ps), so no routed figure of the current RTL exists
+yet. In the table below, the
 rows judged on the RTL give the current RTL's figures (commit `cdcfd10`), and
 every layout row gives R12b's, the development run of release 1.1's flow on
 the RTL before the mend (RTL `eef449e`, flow `03749a3`), as does the layout
