@@ -395,3 +395,22 @@ clock-readout: $(FLOW_DIR)/$(READOUT_STAGE).odb $(if $(filter 6_final,$(READOUT_
 	$(call flow_run,$(READOUT_STAGE)_readout,env CLOCK_STAGE=$(READOUT_STAGE) CLOCK_CORNER=SS READOUT_DIR=$(READOUT_DIR) \
 	  $(if $(filter 6_final,$(READOUT_STAGE)),CLOCK_SPEF=$(FLOW_DIR)/6_final.spef) $(call flow_openroad,clock_readout))
 	$(PYTHON) flow/arrival_png.py $(READOUT_DIR)/arrival.SS.csv $(READOUT_DIR)/arrival.SS.png
+
+# ------------------------------------------------------------------------------
+# Clear arcs
+# ------------------------------------------------------------------------------
+
+# Delay from each reset pin through a synchronizer's clear arc to the flags
+# of the register handshake, which the sign-off timer does not trace
+CLEAR_STAGE ?= 6_final
+
+.PHONY: clear-arcs
+
+clear_arcs_run = $(call flow_run,$(CLEAR_STAGE)_clear_$(1),env CLEAR_STAGE=$(CLEAR_STAGE) CLEAR_CORNER=$(1) \
+  CLEAR_REPORT=$(FLOW_DIR)/reports/$(CLEAR_STAGE).clear_arcs.$(1).rpt \
+  $(if $(filter 6_final,$(CLEAR_STAGE)),CLEAR_SPEF=$(FLOW_DIR)/6_final.spef) $(call flow_openroad,clear_arcs))
+
+clear-arcs: $(FLOW_DIR)/$(CLEAR_STAGE).odb $(if $(filter 6_final,$(CLEAR_STAGE)),$(FLOW_DIR)/6_final.spef)
+	$(call clear_arcs_run,SS)
+	$(call clear_arcs_run,FF)
+	@cat $(FLOW_DIR)/reports/$(CLEAR_STAGE).clear_arcs.SS.rpt $(FLOW_DIR)/reports/$(CLEAR_STAGE).clear_arcs.FF.rpt
