@@ -51,6 +51,13 @@ set paths {
   {core_rst_n u_core_reset/stage1_q_reg/QN        u_hclk_core_reset/stage1_q_reg/QN}
 }
 
+# The handshake was shown safe with 1.511 ns from hresetn to the armed flag
+# (the 1.111 ns bound and 0.4 ns of clear arcs) and repeats a write at 2.3 ns
+set limit 1511.0
+if {[info exists ::env(CLEAR_LIMIT_PS)]} {
+  set limit $::env(CLEAR_LIMIT_PS)
+}
+
 set report $::env(CLEAR_REPORT)
 set details $report.paths
 file delete -force $details
@@ -59,6 +66,7 @@ file delete -force $details
 # path's full report
 set rows {}
 set missing 0
+set missed 0
 foreach path $paths {
   lassign $path port sync_pin flag_pin
   set scratch $report.scratch
@@ -85,7 +93,17 @@ foreach path $paths {
     lappend rows [format "%-12s %-36s %-36s %10s" $port $sync_pin $flag_pin "no path"]
     incr missing
   } else {
-    lappend rows [format "%-12s %-36s %-36s %10.1f" $port $sync_pin $flag_pin [expr {$flag_arrival - $start_arrival}]]
+    set delay [expr {$flag_arrival - $start_arrival}]
+    set verdict ""
+    if {$port == "hresetn"} {
+      if {$delay <= $limit} {
+        set verdict pass
+      } else {
+        set verdict miss
+        incr missed
+      }
+    }
+    lappend rows [format "%-12s %-36s %-36s %10.1f %s" $port $sync_pin $flag_pin $delay $verdict]
   }
 
   set out [open $details a]
@@ -96,7 +114,8 @@ foreach path $paths {
 
 set out [open $report w]
 puts $out "clear arcs of $stage at $corner, $parasitics"
-puts $out [format "%-12s %-36s %-36s %10s" port synchronizer flag "delay (ps)"]
+puts $out "limit from hresetn: $limit ps"
+puts $out [format "%-12s %-36s %-36s %10s %s" port synchronizer flag "delay (ps)" verdict]
 foreach row $rows {
   puts $out $row
 }
@@ -106,4 +125,8 @@ puts [join $rows \n]
 if {$missing > 0} {
   puts "clear arcs: $missing paths not found"
   exit 1
+}
+if {$missed > 0} {
+  puts "clear arcs: $missed paths over $limit ps"
+  exit 3
 }
