@@ -19,6 +19,7 @@ all: place
 include model/model.mk
 include flow/flow.mk
 include tests/reset_x/reset_x.mk
+include tests/reset_use/reset_use.mk
 include tests/scan_shift/scan_shift.mk
 include flow/handoff.mk
 
@@ -34,7 +35,7 @@ BENCH_THREADS    ?= 4
 COVERAGE_THREADS ?= 3
 EARLY_THREADS    ?= 3
 
-test: model-test reset-x bench-signoff
+test: model-test reset-x reset-use bench-signoff
 
 bench-signoff:
 	signoff run $(CONFIG) -j $(BENCH_THREADS) --only lock,design,bench,mutants
