@@ -110,7 +110,9 @@ signoff: flow-all
 	  echo "$(CONFIG) judges $(BUILD)/flow, not $(FLOW_DIR)"; exit 1))
 	$(call signoff_item,clock-report,$(signoff_make) final-clock-report)
 	$(call signoff_item,scan-shift,$(signoff_make) scan-shift-final)
+	$(call signoff_item,clear-arcs,$(signoff_make) clear-arcs)
 	$(call signoff_item,reset-x,$(signoff_make) reset-x)
+	$(call signoff_item,reset-use,$(signoff_make) reset-use)
 	$(call signoff_item,check-floorplan,$(signoff_make) check-floorplan)
 	$(call signoff_item,power,$(if $(wildcard tests/power/power.mk), \
 	  $(signoff_make) power, \
@@ -119,9 +121,10 @@ signoff: flow-all
 	@cat $(SIGNOFF_ITEMS)/summary.txt
 	@failed=$$(grep -c FAIL $(SIGNOFF_ITEMS)/summary.txt); \
 	  open=$$(grep -c " open (" $(SIGNOFF_ITEMS)/summary.txt); \
-	  if [ $$failed -gt 0 ]; then echo "signoff: $$failed of 6 items failed, $$open open"; exit 1; fi; \
-	  if [ $$open -gt 0 ]; then echo "signoff: $$open of 6 items open in $(PENDING), none failed"; exit 0; fi; \
-	  echo "signoff: all 6 items passed"
+	  items=$$(wc -l < $(SIGNOFF_ITEMS)/summary.txt); \
+	  if [ $$failed -gt 0 ]; then echo "signoff: $$failed of $$items items failed, $$open open"; exit 1; fi; \
+	  if [ $$open -gt 0 ]; then echo "signoff: $$open of $$items items open in $(PENDING), none failed"; exit 0; fi; \
+	  echo "signoff: all $$items items passed"
 
 clean:
 	rm -rf $(BUILD)/*

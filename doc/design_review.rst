@@ -76,9 +76,9 @@ the test or run that covers it. The state of each cover is given in section 2.
                     (core 2.5 ns, hclk 1.111 ns) flips     through a synchronizer; either       nominal clocks
                     the request before the core end has    reset clears the armed flag at
                     armed, and ``hreadyout`` stays low     once
-   H2     high      A core reset near an ``hclk`` edge is  Each synchronizer output that        run record R14 lists every use
-                    taken by ``front_q``, ``resp_q`` and   decides beyond the reset passes      before and after; zero-delay
-                    ``req_q`` on different edges (OKAY     one register; ``hresp`` decoded      simulation cannot show it
+   H2     high      A core reset near an ``hclk`` edge is  Each synchronizer output that        ``make reset-use`` (structure on
+                    taken by ``front_q``, ``resp_q`` and   decides beyond the reset passes      the RTL); run record R14 lists
+                    ``req_q`` on different edges (OKAY     one register; ``hresp`` decoded      every use before and after
                     for a cancelled transfer), and         from the front end's state
                     ``write_now`` takes it directly
                     (LAMBDA of mixed bits)
@@ -93,16 +93,16 @@ the test or run that covers it. The state of each cover is given in section 2.
                     lets the core end take the front       flag falls before the core end       the clear arcs
                     end's reset of the toggle as a         can act
                     request and repeat the last access
-   H5     low       ``start``, which takes the             Capture gate opens on the pending    run record R14; zero-delay
+   H5     low       ``start``, which takes the             Capture gate opens on the pending    ``make reset-use``; zero-delay
                     asynchronously cleared armed flag,     request alone, so only               simulation cannot show it
                     is sampled by ``execute_q`` and the    ``execute_q`` samples the flag
                     capture gate's latch, so an access
                     can start uncaptured
-   H6     high      A pulse on ``core_rst_n`` near the     The ``hclk`` copy of the core reset  run record R14; zero-delay
+   H6     high      A pulse on ``core_rst_n`` near the     The ``hclk`` copy of the core reset  ``make reset-use``; zero-delay
                     minimum width clears one of the two    is cleared by the core domain's      simulation cannot show it
                     synchronizers only: the bus hangs, or  synchronizer output; ``core_rst_n``
                     the last write is carried out again    low for one ``core_clk`` period
-   H7     medium    After an asynchronous ``hresetn``,     ``write_now`` takes                  run record R14; zero-delay
+   H7     medium    After an asynchronous ``hresetn``,     ``write_now`` takes                  ``make reset-use``; zero-delay
                     2.3 ns from the pin to the armed       ``handshake_rst_q``, the registered  simulation cannot show it
                     flag (clear arcs untimed) repeats the  reset of either side
                     last write
@@ -156,13 +156,26 @@ The state of each cover, as measured, is given below.
    H1     ahb_first and core_first hang on the RTL before the mend and    covered
           pass after it; first transfer after an AHB reset 11 to 14 wait
           states at the nominal clocks
-   H2     uses listed in run record R14; no test                          not tested
+   H2     reset-use check: on ``hclk`` only ``core_down_q`` and on        covered
+          ``core_clk`` only ``handshake_rst_q`` sample a reset
+          synchronizer output beyond the registers it clears; 32
+          failures on release 1.1 (``front_q``, ``resp_q``,
+          ``ready_q``, ``down_q``, ``lambda_q`` among them), none on
+          ``cdcfd10``; structure only, no delay
    H3     core_first: 200 short core resets around a CTRL write at hclk   covered
           10 and 4 ns; the write answered ERROR left CTRL at 1 on the
           RTL before the mend, and never after it
    H4     bound in the constraints; slack on R14's final database to      open
           come
-   H5     structure in run record R14; no test                            not tested
-   H6     structure in run record R14; no test                            not tested
-   H7     structure in run record R14; no test                            not tested
+   H5     reset-use check: the capture gate's enable takes no reset or    covered
+          cleared flag, and ``armed_q`` is sampled by ``execute_q``
+          alone; fails on ``7996ff6``, passes on ``cdcfd10``
+   H6     reset-use check: both flops of ``u_hclk_core_reset`` are        covered
+          cleared from ``core_rst_n_sync``; fails on ``46811d9``,
+          passes on ``cdcfd10``; the minimum pulse itself is not
+          simulated
+   H7     reset-use check: ``write_now`` takes either reset only          covered
+          through ``handshake_rst_q``; fails on release 1.1 and on
+          ``46811d9``, passes on ``cdcfd10``; the clear arcs are read
+          by ``make clear-arcs`` (H4)
    =====  ==============================================================  ========

@@ -127,6 +127,7 @@ if {$missing > 0} {
   exit 1
 }
 if {$missed > 0} {
-  puts "clear arcs: $missed paths over $limit ps"
+  puts "miss clear_arcs_hresetn: $missed paths over $limit ps"
+  puts "clear limits missed: clear_arcs_hresetn"
   exit 3
 }

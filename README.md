@@ -77,6 +77,8 @@ true of the current design until R14 has ended, and they say so.
 | Clock domain crossings | `crossings` | 6 of 6 items on R12b | R12b, `crossings` | open on the current RTL |
 | Scan shift through every chain, routed netlist | 8 chains | 16 passed on R12b | R12b, `tests/scan_shift` | open on the current RTL |
 | Four-state reset check (Icarus) | no unknown control output | 24 of 24 checks | `cdcfd10`, `make reset-x` | met on the RTL |
+| Reset uses (design review H2, H5 to H7) | no unlisted sampler of an asynchronous reset | 0 failures, H5, H6 and H7 structure passed | `cdcfd10`, `make reset-use` | met on the RTL |
+| Clear arcs, `hresetn` to the armed flag, SS | 1,511 ps | 534.7 ps on R14's clock tree database (placement parasitics) | R14, `make clear-arcs` | open until R14's final database |
 | Final netlist equal to the synthesized one, and against the RTL | proved | on R12b | R12b, `equiv`, `rtl` | open on the current RTL |
 | Figures against `runs/signoff.csv` | within 2% | the file holds R12b's figures | R12b, `record` | open; renewed from R14 |
 | Hand-off views | written and checked | every view on R12b | R12b, `make handoff` | open on the current RTL |
@@ -104,12 +106,18 @@ the current RTL yet. In short:
   with its figure.
 - The clear arcs from a reset synchronizer to the handshake's armed flag are
   not timed by the sign-off command (preset and clear arcs are off in its
-  timer). The design no longer depends on them for the write block after an
-  AHB reset, and the reset hold tolerates them up to about 1 ns; the figure
-  on R14's database is still to be read out.
-- Three zero-delay-invisible faults of the handshake (design review H2, H5
-  to H7) are mended by structure and have no test; the run record lists
-  each use of the reset synchronizer outputs before and after.
+  timer). `make clear-arcs` reads them with those arcs on and judges
+  `hresetn` to `armed_q` and `hold_taken_q` against 1,511 ps, the delay with
+  which the handshake was shown safe. On R14's clock tree database with
+  placement parasitics both read 534.7 and 533.7 ps at SS; the figure on
+  R14's final database is still to come.
+- Three faults of the handshake that zero-delay simulation cannot show
+  (design review H2, H5 to H7) are covered by `make reset-use`, a structural
+  check on the RTL of every register, clock gate and port that samples an
+  asynchronously asserted reset or cleared flag. It fails on release 1.1's
+  RTL (32 failures) and on the intermediate mends, and passes on `cdcfd10`.
+  It judges structure only: no delay, one register stage deep, and its
+  pattern entries admit new registers that meet their rule.
 - The specification's measured figures (section 11), the integration notes'
   insertion table and views, and the design review's rows on the index
   lanes' loop timing and the cell estimate still give release 1.0's
@@ -140,7 +148,8 @@ The test command is
 
     make test
 
-which runs the reference model's unit tests, the four-state reset check and
+which runs the reference model's unit tests, the four-state reset check,
+the reset-use check and
 `signoff run signoff/madoc_pal.toml --only lock,design,bench,mutants`. CI
 (`.ci/run`) runs `make ci`: the tests and coverage side by side with the flow
 through global placement, its constraint and floorplan checks, and
@@ -179,8 +188,8 @@ palette copy, of which `runs/images/r12b_routed.png` is a copy (R12b;
 `make signoff` builds every result from a clean checkout to the GDS in
 `build/flow/` and then runs the sign-off command and the project's own
 checks: the clock report at SS and FF, the scan shift simulation on the
-routed netlist, the four-state reset check, the floorplan check and the power
-ratios. Each item writes its log to `build/signoff_items/`, and the target
+routed netlist, the clear arcs into the handshake, the four-state reset
+check, the reset-use check, the floorplan check and the power ratios. Each item writes its log to `build/signoff_items/`, and the target
 fails at the end if any item failed. A flow stage reruns when the content of
 its inputs changes, not their dates. The design is one flat level, so no flat
 timing script across levels is needed.
@@ -194,6 +203,7 @@ timing script across levels is needed.
 | `model/` | bit-exact Python reference model and the bench case generator |
 | `tests/cases/` | bench cases written by the model's generator |
 | `tests/reset_x/` | four-state reset simulation in Icarus |
+| `tests/reset_use/` | uses of asynchronously asserted resets, checked on the RTL |
 | `tests/scan_shift/` | scan shift simulation of the stitched or routed netlist |
 | `tests/power/` | gate-level power runs and the idle and quarter-load ratios |
 | `constraints/` | SDC for the `func` and `shift` modes |
