@@ -175,16 +175,54 @@ Its stages so far are listed below.
    detail placement    109         setup +18.7 ps, TNS 0
    clock tree          3,016       setup -25.9 ps after repair, 2,172 hold
                                    buffers, SLVT 15.7% of 127,334 cells
+   global route        2,237       0 overflow; setup -53.4 ps, TNS -78.3 ps
+                                   at SS, hold -12.3 ps at FF, after repair
    ==================  ==========  ==========================================
 
 The clock report at the clock tree stage (placement parasitics) gives core
 insertion 364.8 ps at SS at ``u_source/u_src_y_a/u_ram/clk`` and skew
-157.4 ps, against 350 and 80 ps. This is the stage before global route, which
-feeds each SRAM gate from the root through a branch of its own and delays the
-early leaves (R12b: 332.0 ps and 43.1 ps at global route), so it decides
-nothing yet. Global route was running when the working session ended, which
-stops the run; it resumes there.
+157.4 ps, against 350 and 80 ps. Global route then feeds each SRAM gate from
+the root through a branch of its own and delays the early leaves. On the
+global-route database the same report reads the tree as R12b's did:
 
-The timing, clock, power, scan and sign-off figures of R14's final database,
-and the clear arcs from the synchronizers to ``armed_q`` on it, have not been
-measured yet.
+.. table::
+
+   ====================================  ==========  ==========  ==========  ==========
+   Database, SS, placement estimate      Min (ps)    Max (ps)    Mean (ps)   Skew (ps)
+   ====================================  ==========  ==========  ==========  ==========
+   R12b global route                     289.0       332.0       310.1       43.1
+   R14 global route                      286.1       329.7       307.2       43.6
+   ====================================  ==========  ==========  ==========  ==========
+
+With the global-route estimate of the wires in place of the placement
+estimate, the R14 tree reads 305.9 to 358.0 ps (mean 334.8 ps). That
+estimate is the one the stage's own timing uses. The placement estimate
+came close to extraction on R12b, whose latest sink read 332.0 ps on it at
+global route and 328.2 ps extracted on the final database.
+
+The worst setup path at global route runs from ``cmd_valid`` to the enable
+of the block clock gate ``u_work_gate``, whose clock pin sits at the root
+(47.8 ps). The port's input delay is counted from the mean register arrival
+as the constraints measured it, and the register chosen there reads 372.2 ps
+on the global-route estimate, so the path's budget shrinks by the estimate's
+pessimism::
+
+   450.0  822.2 v input external delay
+    85.5  907.8 v cmd_valid (in)
+    75.0 1064.3 v _117882_/Y (OR5x2_ASAP7_75t_SL)
+    30.1 1133.9 v u_work_gate/u_icg/ENA (ICGx5_ASAP7_75t_SL)
+  -48.3 1080.5   library setup time
+          -53.4   slack (VIOLATED)
+
+The next endpoints are at -7.4 ps (an SRAM gate's enable) and -4.6 ps. With 0
+overflow and these three endpoints, detailed route was started; the ECO
+stage repairs setup and hold on the extracted wires.
+
+``make clear-arcs`` (added after this run started, reading only) on the clock
+tree database with placement parasitics gives 534.7 ps from ``hresetn`` to
+the output of ``armed_q`` at SS through the synchronizer's clear arc, against
+the 1,511 ps with which the handshake was shown safe; the figure on the final
+database is still to come.
+
+The timing, clock, power, scan and sign-off figures of R14's final database
+have not been measured yet.
