@@ -177,6 +177,8 @@ Its stages so far are listed below.
                                    buffers, SLVT 15.7% of 127,334 cells
    global route        2,237       0 overflow; setup -53.4 ps, TNS -78.3 ps
                                    at SS, hold -12.3 ps at FF, after repair
+   detailed route      11,228      0 violations; extracted, setup -21.8 ps,
+                                   TNS -45.7 ps at SS, hold -12.8 ps at FF
    ==================  ==========  ==========================================
 
 The clock report at the clock tree stage (placement parasitics) gives core
@@ -216,7 +218,11 @@ pessimism::
 
 The next endpoints are at -7.4 ps (an SRAM gate's enable) and -4.6 ps. With 0
 overflow and these three endpoints, detailed route was started; the ECO
-stage repairs setup and hold on the extracted wires.
+stage repairs setup and hold on the extracted wires. Detailed route ran on
+ten threads beside CI and the power preview, which made it 1,448 s longer
+than R12b's (9,780 s). On its extraction, setup at SS (-21.8 ps, TNS
+-45.7 ps) and hold at FF (-12.8 ps on ``core_clk``, -1.6 ps on ``hclk``)
+are close to R12b's at the same point (-28.5 ps, -95.0 ps, -6.2 ps).
 
 ``make clear-arcs`` (added after this run started, reading only) on the clock
 tree database with placement parasitics gives 534.7 ps from ``hresetn`` to

@@ -14,7 +14,7 @@ Every run of the flow that decided something is listed below, failed ones too.
 Timing is setup at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty. Up to
 P5 it comes from estimated placement parasitics and ideal clocks, so it is an
 estimate; C1, C2 and R3a have a built tree and placement or global-route
-parasitics, and R1 to R12b extracted parasitics (R4b, R11c and R14 so far: global-route
+parasitics, and R1 to R12b and R14 extracted parasitics (R4b, R11c: global-route
 parasitics; R11b, R12a: placement parasitics at the clock tree stage). Hold is before the clock tree and before hold repair up to P5,
 and at FF after repair from C1 on (R3a: at the clock-tree stage, on scan shift
 paths; R9, R10 and R12b: the sign-off run's FF figure). Overflow is that of the global route. Area is standard-cell area after
@@ -55,7 +55,7 @@ synthesis. Each run has a record in this folder.
    R14a  7996ff6     7996ff6            clock tree    -19.8      -19.8       --        --        --     --
    R14b  0ce675b     0ce675b            clock tree    stopped    --          --        --        --     --
    R14c  46811d9     46811d9            global place  stopped    --          --        --        --     --
-   R14   cdcfd10     cdcfd10            global route  -53.4      -78.3       -12.3     0         --     17,033
+   R14   cdcfd10     cdcfd10            detail route  -21.8      -45.7       -12.8     0         0      17,033
    ====  ==========  =================  ============  =========  ==========  ========  ========  =====  =========
 
 The RTL column gives the commit whose ``rtl/`` the run synthesized; P3 took
