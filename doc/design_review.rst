@@ -89,8 +89,8 @@ the test or run that covers it. The state of each cover is given in section 2.
                     stale flag is carried out twice and
                     answered ERROR
    H4     low       ``hresetn`` asserted just before an    ``hresetn`` bounded to 1.111 ns      ``constrained`` and ``slack`` on
-                    edge, with 2.6 ns inside the block,    inside the block, so the armed       the bound; run record R14 gives
-                    lets the core end take the front       flag falls before the core end       the clear arcs
+                    edge, with 2.6 ns inside the block,    inside the block, so the armed       the bound; ``make clear-arcs``
+                    lets the core end take the front       flag falls before the core end       reads the clear arcs
                     end's reset of the toggle as a         can act
                     request and repeat the last access
    H5     low       ``start``, which takes the             Capture gate opens on the pending    ``make reset-use``; zero-delay
@@ -165,8 +165,11 @@ The state of each cover, as measured, is given below.
    H3     core_first: 200 short core resets around a CTRL write at hclk   covered
           10 and 4 ns; the write answered ERROR left CTRL at 1 on the
           RTL before the mend, and never after it
-   H4     bound in the constraints; slack on R14's final database to      open
-          come
+   H4     ``make clear-arcs`` on R14's detailed-route database,           open
+          extracted: ``hresetn`` to the output of ``armed_q`` in
+          540.8 ps at SS and 268.0 ps at FF, against 1,511 ps; the
+          final database and the sign-off command's slack on the bound
+          are to come
    H5     reset-use check: the capture gate's enable takes no reset or    covered
           cleared flag, and ``armed_q`` is sampled by ``execute_q``
           alone; fails on ``7996ff6``, passes on ``cdcfd10``

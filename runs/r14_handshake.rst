@@ -224,11 +224,23 @@ than R12b's (9,780 s). On its extraction, setup at SS (-21.8 ps, TNS
 -45.7 ps) and hold at FF (-12.8 ps on ``core_clk``, -1.6 ps on ``hclk``)
 are close to R12b's at the same point (-28.5 ps, -95.0 ps, -6.2 ps).
 
-``make clear-arcs`` (added after this run started, reading only) on the clock
-tree database with placement parasitics gives 534.7 ps from ``hresetn`` to
-the output of ``armed_q`` at SS through the synchronizer's clear arc, against
-the 1,511 ps with which the handshake was shown safe; the figure on the final
-database is still to come.
+``make clear-arcs`` (added after this run started, reading only) gives the
+delay from each reset pin through a synchronizer's clear arc to the flags of
+the handshake. The ``hresetn`` rows are judged against the 1,511 ps with
+which the handshake was shown safe. The figure on the final database is
+still to come.
+
+.. table::
+
+   ==============================  ==============  ==============  ==============
+   Database                        ``hresetn`` to  ``core_rst_n``  ``core_rst_n``
+                                   ``armed_q``     to ``armed_q``  to ``hclk``
+                                                                   copy
+   ==============================  ==============  ==============  ==============
+   clock tree, placement, SS       534.7 ps        705.2 ps        329.4 ps
+   detailed route, extracted, SS   540.8 ps        670.8 ps        320.7 ps
+   detailed route, extracted, FF   268.0 ps        397.7 ps        179.3 ps
+   ==============================  ==============  ==============  ==============
 
 The timing, clock, power, scan and sign-off figures of R14's final database
 have not been measured yet.

@@ -78,7 +78,7 @@ true of the current design until R14 has ended, and they say so.
 | Scan shift through every chain, routed netlist | 8 chains | 16 passed on R12b | R12b, `tests/scan_shift` | open on the current RTL |
 | Four-state reset check (Icarus) | no unknown control output | 24 of 24 checks | `cdcfd10`, `make reset-x` | met on the RTL |
 | Reset uses (design review H2, H5 to H7) | no unlisted sampler of an asynchronous reset | 0 failures, H5, H6 and H7 structure passed | `cdcfd10`, `make reset-use` | met on the RTL |
-| Clear arcs, `hresetn` to the armed flag, SS | 1,511 ps | 534.7 ps on R14's clock tree database (placement parasitics) | R14, `make clear-arcs` | open until R14's final database |
+| Clear arcs, `hresetn` to the armed flag, SS | 1,511 ps | 540.8 ps on R14's detailed-route database, extracted (clock tree stage, placement parasitics: 534.7 ps) | R14, `make clear-arcs` | open until R14's final database |
 | Final netlist equal to the synthesized one, and against the RTL | proved | on R12b | R12b, `equiv`, `rtl` | open on the current RTL |
 | Figures against `runs/signoff.csv` | within 2% | the file holds R12b's figures | R12b, `record` | open; renewed from R14 |
 | Hand-off views | written and checked | every view on R12b | R12b, `make handoff` | open on the current RTL |
@@ -109,7 +109,8 @@ the current RTL yet. In short:
   timer). `make clear-arcs` reads them with those arcs on and judges
   `hresetn` to `armed_q` and `hold_taken_q` against 1,511 ps, the delay with
   which the handshake was shown safe. On R14's clock tree database with
-  placement parasitics both read 534.7 and 533.7 ps at SS; the figure on
+  placement parasitics both read 534.7 and 533.7 ps at SS, and 540.8 ps on its
+  detailed-route database, extracted; the figure on
   R14's final database is still to come.
 - Three faults of the handshake that zero-delay simulation cannot show
   (design review H2, H5 to H7) are covered by `make reset-use`, a structural
