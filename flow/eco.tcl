@@ -150,8 +150,9 @@ proc hold_vt_swaps {margin reserve hold_reserve limit} {
       }
       set cells {}
       foreach point [lreverse [get_property $path points]] {
+        # A path that ends at an output port has the port as its last point
         set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output"} {
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
           lappend cells [get_full_name [get_cells -of_objects $pin]]
         }
       }
