@@ -224,6 +224,15 @@ than R12b's (9,780 s). On its extraction, setup at SS (-21.8 ps, TNS
 -45.7 ps) and hold at FF (-12.8 ps on ``core_clk``, -1.6 ps on ``hclk``)
 are close to R12b's at the same point (-28.5 ps, -95.0 ps, -6.2 ps).
 
+The first ECO stopped after its setup swaps (setup +4.3 ps). Its hold swaps
+walk each failing hold path back from the endpoint, and one path ended at
+the output port ``scan_out[7]``, which has no cell, so the script failed
+(``Empty command name``). R12b had no hold path to a port within the swap
+margin. The swaps now skip a path's port (``0e54017``), and the ECO was run
+again from the detailed-route database, so R14's flow from the ECO on is
+that commit's. The second ECO passed the same point with 127 Vt swaps and
+hold at -4.9 ps before its repair.
+
 ``make clear-arcs`` (added after this run started, reading only) gives the
 delay from each reset pin through a synchronizer's clear arc to the flags of
 the handshake. The ``hresetn`` rows are judged against the 1,511 ps with
