@@ -73,7 +73,7 @@ true of the current design until R14 has ended, and they say so.
 | DRC (kit deck), LVS, routing | clean | `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 on R12b | R12b | open on the current RTL |
 | Static IR drop per rail | 3% | 2.20% on VDD, 1.82% on VSS on R12b | R12b, `ir` | open on the current RTL |
 | Power, every mode | `power` | 46.27 mW at TT on R12b (estimate: abstract SRAM views) | R12b, `power` | open on the current RTL |
-| Idle / quarter-load standard-cell power | 15% / 40% of full load | R12b's 4.1% / 38.3% came from a quarter run at 23% of the full-load rate, so they show nothing | none yet | open |
+| Idle / quarter-load standard-cell power | 15% / 40% of full load | 4.2% / 38.6% on R14's global-route database with placement parasitics, a preview (R12b's 4.1% / 38.3% came from a quarter run at 23% of the full-load rate and show nothing) | R14 global route, `make power` | open until R14's final database |
 | Clock domain crossings | `crossings` | 6 of 6 items on R12b | R12b, `crossings` | open on the current RTL |
 | Scan shift through every chain, routed netlist | 8 chains | 16 passed on R12b | R12b, `tests/scan_shift` | open on the current RTL |
 | Four-state reset check (Icarus) | no unknown control output | 24 of 24 checks | `cdcfd10`, `make reset-x` | met on the RTL |
@@ -100,10 +100,10 @@ the current RTL yet. In short:
 - Run R14 (layout of `cdcfd10`) has not ended. Until `make signoff` on it
   gives SIGNOFF PASS and its own checks pass, the current design is not
   signed off, and every layout row above is R12b's. The quarter-load ratio,
-  measured the corrected way, exists only as a preview on an earlier
-  attempt's clock tree database with placement parasitics (38.6%, close to
-  the 40% limit); a miss on R14's final database goes in `signoff/pending`
-  with its figure.
+  measured the corrected way, exists only as a preview on R14's global-route
+  database with placement parasitics (38.6%, close to the 40% limit, with
+  the clock network at 52% of the quarter-load power); a miss on R14's
+  final database goes in `signoff/pending` with its figure.
 - The clear arcs from a reset synchronizer to the handshake's armed flag are
   not timed by the sign-off command (preset and clear arcs are off in its
   timer). `make clear-arcs` reads them with those arcs on and judges
