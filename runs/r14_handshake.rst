@@ -251,5 +251,21 @@ still to come.
    detailed route, extracted, FF   268.0 ps        397.7 ps        179.3 ps
    ==============================  ==============  ==============  ==============
 
+The power script, run on the global-route database with placement
+parasitics as a preview (``tests/power/run.sh`` with ``POWER_ODB`` set to it
+and ``POWER_SPEF`` empty), gives the ratios of standard-cell power below.
+The clock network is 52% of the power at quarter load and 44% at full load,
+so it sets how far the quarter-load figure can fall.
+
+.. table::
+
+   ==========  ============  ===============  ===========  ======
+   Run         Total (mW)    Std cells (mW)   Ratio        Limit
+   ==========  ============  ===============  ===========  ======
+   workload    31.258        28.063           --           --
+   idle        2.203         1.172            4.2%         15%
+   quarter     12.422        10.836           38.6%        40%
+   ==========  ============  ===============  ===========  ======
+
 The timing, clock, power, scan and sign-off figures of R14's final database
 have not been measured yet.
