@@ -43,9 +43,12 @@ superblock, samples included, and the clock report judges the SLVT share.
 
 The macro is being laid out again for this RTL in run R14, a clean clone of
 `cdcfd10` running `make flow-all THREADS=8` and then `make signoff` and
-`make handoff`. It was in global route when this was written (detail
-placement setup +18.7 ps), so no routed figure of the current RTL exists
-yet. In the table below, the
+`make handoff`, resumed stage by stage across working sessions. Detailed
+route has ended with 0 violations (extracted, setup -21.8 ps at SS and hold
+-12.8 ps at FF before the ECO). The ECO stopped once on a script fault,
+mended in `0e54017`, and was running again when this was written, so R14's
+flow from the ECO on is that commit's and no final figure of the current
+RTL exists yet. In the table below, the
 rows judged on the RTL give the current RTL's figures (commit `cdcfd10`), and
 every layout row gives R12b's, the development run of release 1.1's flow on
 the RTL before the mend (RTL `eef449e`, flow `03749a3`), as does the layout
