@@ -55,7 +55,7 @@ synthesis. Each run has a record in this folder.
    R14a  7996ff6     7996ff6            clock tree    -19.8      -19.8       --        --        --     --
    R14b  0ce675b     0ce675b            clock tree    stopped    --          --        --        --     --
    R14c  46811d9     46811d9            global place  stopped    --          --        --        --     --
-   R14   cdcfd10     cdcfd10            detail route  -21.8      -45.7       -12.8     0         0      17,033
+   R14   cdcfd10     cdcfd10, 0e54017   detail route  -21.8      -45.7       -12.8     0         0      17,033
    ====  ==========  =================  ============  =========  ==========  ========  ========  =====  =========
 
 The RTL column gives the commit whose ``rtl/`` the run synthesized; P3 took
