@@ -231,7 +231,12 @@ the output port ``scan_out[7]``, which has no cell, so the script failed
 margin. The swaps now skip a path's port (``0e54017``), and the ECO was run
 again from the detailed-route database, so R14's flow from the ECO on is
 that commit's. The second ECO passed the same point with 127 Vt swaps and
-hold at -4.9 ps before its repair.
+hold at -4.9 ps before its repair, then added 29 hold buffers and rerouted
+395 nets. Its router stopped on DRT-1231 at ``u_source/rdata_y[157]_reg/SE``,
+and the stage removed that net's wires and routed again from the first pass
+(1,161 violations after it). It was in the router's second pass when the
+working session ended, which stops the run, so the ECO starts again from the
+detailed-route database.
 
 ``make clear-arcs`` (added after this run started, reading only) gives the
 delay from each reset pin through a synchronizer's clear arc to the flags of

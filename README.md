@@ -46,7 +46,9 @@ The macro is being laid out again for this RTL in run R14, a clean clone of
 `make handoff`, resumed stage by stage across working sessions. Detailed
 route has ended with 0 violations (extracted, setup -21.8 ps at SS and hold
 -12.8 ps at FF before the ECO). The ECO stopped once on a script fault,
-mended in `0e54017`, and was running again when this was written, so R14's
+mended in `0e54017`, and was in its router again, after a DRT-1231 restart, when this
+was written. The stop ends it, and it starts again from the detailed-route
+database. R14's
 flow from the ECO on is that commit's and no final figure of the current
 RTL exists yet. In the table below, the
 rows judged on the RTL give the current RTL's figures (commit `cdcfd10`), and
@@ -129,7 +131,7 @@ the current RTL yet. In short:
 - The routed ECO's router still restarts in its own session after DRT-1231
   and can stall there (R11: 112 violations). The route repair stage after
   it cleans that up, but each of its stops on DRT-1231 costs a whole router
-  run of about 55 minutes (R12b's ECO had no such stop).
+  run of about 55 minutes (R12b's ECO had no such stop; R14's second ECO had one).
 - Nine free registers of `u_ahb` land about 20 ps after the median at the
   clock tree stage, and the trim of the tree builder's delay buffers does
   not remove one; the cause was not found. No limit was missed by it on
