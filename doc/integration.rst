@@ -97,24 +97,24 @@ When the block has no work the whole tree below it stops. ``smp_tvalid`` and
 taken at the next edge, as with a free clock. Those two inputs are timed
 into the gate's enable as well as into registers, within the budgets below.
 
-``core_rst_n`` may assert at any time and is released inside the macro through
-its own synchronizer. The entropy coder must share the core reset, because a
-result packet in progress at a core reset ends without ``res_tlast`` and is
-never resumed. ``hresetn`` must be released synchronously to ``hclk``, as
-AMBA requires, because the AHB front end takes it directly. Each domain's
-reset also reaches the other domain through a synchronizer, and a transfer
-pending at a core reset completes with ERROR. Any ratio of the two clocks is
-allowed with each clock at or below its nominal frequency.
+``core_rst_n`` is released inside the macro through its own synchronizer. The
+entropy coder must share the core reset, because a result packet in progress at
+a core reset ends without ``res_tlast`` and is never resumed. ``hresetn`` must
+be released synchronously to ``hclk``, as AMBA requires, because the AHB front
+end takes it directly. Each domain's reset also reaches the other domain
+through a synchronizer, and a transfer pending at a core reset completes with
+ERROR. Any ratio of the two clocks is allowed with each clock at or below its
+nominal frequency.
 
 ``core_rst_n`` may assert at any time and must stay low for at least one
-``core_clk`` period, and ``hresetn`` for at least two ``hclk`` edges. Inside the macro, ``core_rst_n`` and ``hresetn`` are each
-bounded to 1.111 ns from the pin to the core's synchronizer (``hresetn``
-2.211 ns from the ``hclk`` edge that launches it, 1.1 ns of which is the AHB
-input delay outside). The chip must therefore bring ``hresetn`` to the pin
-within 1.1 ns of that edge, as any AHB input, where it asserts it
-synchronously. The bound keeps an access that the core end may start on the
-front end's reset of its request toggle from writing (specification,
-section 7.3).
+``core_clk`` period, and ``hresetn`` for at least two ``hclk`` edges. Inside
+the macro, ``core_rst_n`` and ``hresetn`` are each bounded to 1.111 ns from the
+pin to the core's synchronizer (``hresetn`` 2.211 ns from the ``hclk`` edge
+that launches it, 1.1 ns of which is the AHB input delay outside). The chip
+must therefore bring ``hresetn`` to the pin within 1.1 ns of that edge, as any
+AHB input, where it asserts it synchronously. The bound keeps an access that
+the core end may start on the front end's reset of its request toggle from
+writing (specification, section 7.3).
 
 5. Port timing
 ==============

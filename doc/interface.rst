@@ -303,8 +303,10 @@ Every register sits in the core domain and is reached through a handshake, so
 each transfer that reaches the core has wait states, five to seven ``hclk``
 cycles at the nominal clocks. The first transfer after a reset of either domain
 is held until the core end of the handshake is out of reset and armed, which at
-the nominal clocks makes 11 to 14 wait states after an AHB reset. A transfer
-refused by the front end gets its ERROR after one wait state. An ERROR response
+the nominal clocks makes 11 to 14 wait states after an AHB reset and 7 to 11
+after a core reset. A transfer refused by the front end (another size, an
+unaligned address, no register, a write to a read-only register, or the core
+seen in reset) gets its ERROR after one wait state. An ERROR response
 is two cycles long, as AHB-Lite requires. ``hreadyout`` is high and ``hresp`` 0
 outside this slave's data phases and during AHB reset, from the first ``hclk``
 edge that samples ``hresetn`` low.
@@ -417,7 +419,7 @@ synchronizer, which releases on the second ``core_clk`` edge after
 ``core_rst_n`` rises, then through its own synchronizer and one register on
 ``hclk``. Transfers are therefore served from the address phase that ends on
 the fourth ``hclk`` edge after that release (one edge later for each first
-stage that goes metastable), the fifth to seventh edge after ``core_rst_n``
+stage that goes metastable), the fourth to seventh edge after ``core_rst_n``
 rises at the nominal clocks. Earlier ones get ERROR. The first transfer served
 is held with wait states until the core end of the handshake is armed.
 

@@ -116,9 +116,11 @@ decides, and ``write_now`` takes ``handshake_rst_q``, the registered reset of
 either side, so an access started on the front end's reset of its toggle
 cannot write. The new clear path from ``core_clk`` into ``u_hclk_core_reset``
 is bounded to 1.111 ns (110.8 ps on the placed database of R14, 1,017.3 ps of
-slack). Transfers after a core reset are now served from the fifth to seventh
-``hclk`` edge after ``core_rst_n`` rises at the nominal clocks (bench run
-resets).
+slack). Transfers after a core reset are now served from the fourth to seventh
+``hclk`` edge after ``core_rst_n`` rises at the nominal clocks: the fourth to
+fifth without metastability (probe below), one edge later for each first stage
+that goes metastable. The bench's back-to-back reads first land a served
+address phase on the fifth to seventh edge (bench run resets).
 
 Zero-delay simulation cannot show the second fault, so every use of the three
 reset synchronizer outputs is listed below, before and after the mend.
@@ -149,6 +151,28 @@ reset synchronizer outputs is listed below, before and after the mend.
                         of ``CTRL``, ``ERRORS``, ``RESULTS``     its second edge, so nothing that it
                         and every unit of the core               held is kept
    ===================  =======================================  =======================================
+
+Wait states of the first transfer after a core reset
+----------------------------------------------------
+
+``runs/probes/core_reset_waits.sh`` applies ``core_reset_waits.patch`` to a
+scratch copy of the bench (RTL ``cdcfd10``, no metastability), at
+``core_clk`` 1.111 ns and ``hclk`` 2.5 ns, and tallies the wait states of
+the first transfer served by the ``hclk`` edge after ``core_rst_n`` rises
+that samples its address phase. Run at ``d190bd9`` (4 min):
+
+.. table::
+
+   ==========================================  ======  ==========  ========
+   Trials                                      Count   Edge        Waits
+   ==========================================  ======  ==========  ========
+   back-to-back reads, first one served        600     5 to 7      7 to 11
+   one read, 0 to 4 cycles after the rise      5,503   4 to 6      8 to 11
+   ==========================================  ======  ==========  ========
+
+The other 9,497 single reads came on the first to fourth edge and got ERROR
+(the fourth edge is served or refused by phase). The interface document gives
+7 to 11 wait states after a core reset, against 11 to 14 after an AHB reset.
 
 3. Layout
 =========
