@@ -195,10 +195,13 @@ palette copy, of which `runs/images/r12b_routed.png` is a copy (R12b;
 `build/flow/` and then runs the sign-off command and the project's own
 checks: the clock report at SS and FF, the scan shift simulation on the
 routed netlist, the clear arcs into the handshake, the four-state reset
-check, the reset-use check, the floorplan check and the power ratios. Each item writes its log to `build/signoff_items/`, and the target
-fails at the end if any item failed. A flow stage reruns when the content of
-its inputs changes, not their dates. The design is one flat level, so no flat
-timing script across levels is needed.
+check, the reset-use check, the floorplan check and the power ratios. Once
+the flow has ended, the items run side by side, at most `SIGNOFF_JOBS` (3)
+at a time, longest first. Each item writes its log and verdict to
+`build/signoff_items/`, the summary lists them in a fixed order, and the
+target fails at the end if any item failed. A flow stage reruns when the
+content of its inputs changes, not their dates. The design is one flat
+level, so no flat timing script across levels is needed.
 
 ## Layout of the repository
 
