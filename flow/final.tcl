@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-read_corner_stage 6_5_route_repair
+read_corner_stage 6_6_hold_vt
 set ::clock_tree_built 1
 read_flow_constraints
 set_wire_parasitics

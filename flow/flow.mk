@@ -308,11 +308,18 @@ $(FLOW_DIR)/6_5_route_repair.odb: $(call flow_digest,6_5_route_repair,$(FLOW_DIR
 	done; \
 	echo "6_5_route_repair: no end after 20 runs"; exit 1
 
+# Last hold misses, by Vt swaps of the clock cells that clock one register or
+# macro alone; no router runs
+$(FLOW_DIR)/6_6_hold_vt.odb: $(call flow_digest,6_6_hold_vt,$(FLOW_DIR)/6_6_hold_vt.odb, \
+                               flow/hold_vt.tcl flow/route_common.tcl $(FLOW_ROUTE) $(FLOW_SDC)) \
+                             $(FLOW_DIR)/6_5_route_repair.odb
+	$(call flow_run,6_6_hold_vt,$(call flow_openroad,hold_vt))
+
 # The SPEF is written last, so it stands for the three outputs
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef &: \
     $(call flow_digest,6_final,$(FLOW_DIR)/6_final.spef, \
       flow/final.tcl $(FLOW_ROUTE) $(FLOW_SDC)) \
-    $(FLOW_DIR)/6_5_route_repair.odb
+    $(FLOW_DIR)/6_6_hold_vt.odb
 	$(call flow_run,6_final,$(call flow_route_openroad,final))
 
 # The stream reads the database through OpenROAD's Python, which also has
