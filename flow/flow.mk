@@ -313,7 +313,8 @@ $(FLOW_DIR)/6_5_route_repair.odb: $(call flow_digest,6_5_route_repair,$(FLOW_DIR
 $(FLOW_DIR)/6_6_hold_vt.odb: $(call flow_digest,6_6_hold_vt,$(FLOW_DIR)/6_6_hold_vt.odb, \
                                flow/hold_vt.tcl flow/route_common.tcl $(FLOW_ROUTE) $(FLOW_SDC)) \
                              $(FLOW_DIR)/6_5_route_repair.odb
-	$(call flow_run,6_6_hold_vt,$(call flow_openroad,hold_vt))
+	$(call flow_run,6_6_hold_vt,env HOLD_VT_STEP=find $(call flow_openroad,hold_vt))
+	$(call flow_run,6_6_hold_vt_apply,env HOLD_VT_STEP=apply $(call flow_openroad,hold_vt))
 
 # The SPEF is written last, so it stands for the three outputs
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef &: \
