@@ -122,10 +122,10 @@ The state of each cover, as measured, is given below.
           14,427 cycles per superblock, under 14,700
    R2     big_then_small 14,427 cycles; the array waits about 11 cycles   covered
           a superblock on the ring
-   R3     release run R10, extracted: loop halves at +235.5 ps and        covered
-          +30.6 ps at SS (run R5: +266.4 ps and +15.1 ps; runs R3 and
-          R4: +147.9 ps and +88.2 ps; run R1: +142.1 ps and +14.5 ps;
-          placed run P4: +181 and +247 ps)
+   R3     R14, extracted: loop halves at +244.9 ps and +78.3 ps at SS     covered
+          (release run R10: +235.5 ps and +30.6 ps; run R5: +266.4 ps
+          and +15.1 ps; runs R3 and R4: +147.9 ps and +88.2 ps; run
+          R1: +142.1 ps and +14.5 ps; placed run P4: +181 and +247 ps)
    R4     every throughput run sends neighbor packets 40 cycles after     covered
           their neighbors' results
    R5     every run has back-to-back passes; the mutant draw caught       covered
@@ -143,8 +143,9 @@ The state of each cover, as measured, is given below.
           hold repair and global routing with the scan chains in leaf
           order (run R6, 2,595 hold cells), against 136,548 in R5
           (10,511 hold cells; runs R3 and R4: 126,916 and 139,082
-          after routing); 127,432 in R9's final database and 127,551
-          in the release run R10's; the planned size is corrected
+          after routing); 127,432 in R9's final database, 127,551
+          in the release run R10's and 127,642 in R14's (current RTL,
+          127,171 at synthesis); the planned size is corrected
           (specification, section 4.7)
    R12    density and congestion maps of P1 and P4 (run records)          covered
    S1     every run keeps eight credits with ``cmd_ready`` high; no       covered
@@ -165,11 +166,10 @@ The state of each cover, as measured, is given below.
    H3     core_first: 200 short core resets around a CTRL write at hclk   covered
           10 and 4 ns; the write answered ERROR left CTRL at 1 on the
           RTL before the mend, and never after it
-   H4     ``make clear-arcs`` on R14's detailed-route database,           open
-          extracted: ``hresetn`` to the output of ``armed_q`` in
-          540.8 ps at SS and 268.0 ps at FF, against 1,511 ps; the
-          final database and the sign-off command's slack on the bound
-          are to come
+   H4     ``make clear-arcs`` on R14's final database, extracted:         covered
+          ``hresetn`` to the output of ``armed_q`` in 540.8 ps at SS
+          and 268.0 ps at FF, against 1,511 ps; the sign-off command's
+          ``slack`` and ``constrained`` pass on the same database
    H5     reset-use check: the capture gate's enable takes no reset or    covered
           cleared flag, and ``armed_q`` is sampled by ``execute_q``
           alone; fails on ``7996ff6``, passes on ``cdcfd10``

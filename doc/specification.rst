@@ -286,7 +286,9 @@ hold cells. With the scan chains stitched again in leaf order after the tree
 hold cells. Run R9, with R7's clock tree and a routed ECO of Vt swaps alone,
 holds 127,432 cells in its final database, fill, decap and taps aside, and
 the release run R10, with its clock gates sized by load and 35 hold cells
-added by its routed ECO, holds 127,551. The
+added by its routed ECO, holds 127,551. The current RTL, with the register
+handshake mended, gives 127,171 cells at synthesis, and its layout R14
+holds 127,642. The
 largest units are listed below, from
 the synthesis report of the run recorded as P4.
 
@@ -675,31 +677,33 @@ sign-off command takes at most 12 runs, so the idle run of the power
 measurement (clocks running, no candidates) is not among them. The largest
 figure of the four throughput runs must be at most 14,700 cycles.
 
-11. Measured figures of release 1.0
-===================================
+11. Measured figures of the current design
+==========================================
 
-The figures below are those of run R10, the release run: a clean checkout
-built from synthesis to the extracted GDS, then the whole sign-off run
-(SIGNOFF PASS) and the project's own checks on its final database. The run
-record gives each tool's lines.
+The figures below are those of run R14, the layout of the current RTL: a
+clean checkout built from synthesis to the extracted GDS, then the sign-off
+run and the project's own checks on its final database. The sign-off run
+passed every check but ``record``, whose file of recorded figures was
+still being renewed; the project's own checks all passed. The run record
+gives each tool's lines.
 
 .. table::
 
    ======================================  =============  ===========================
-   Figure                                  Target         R10
+   Figure                                  Target         R14
    ======================================  =============  ===========================
    die (section 8.1)                       54,300 to      285.82 x 191.97 um,
                                            55,350 um2     54,869 um2
-   placed cells, fill and taps aside       (section 4.7)  127,551
-   setup at SS, extracted                  0 ps           +6.7 ps
-   hold at SS / TT / FF, extracted         0 ps           +25.0 / +16.3 / +5.6 ps
-   core insertion, every sink, SS / FF     350 ps         364.0 ps (missed) /
-                                                          261.6 ps
-   core skew, every sink, SS / FF          80 ps          72.5 / 63.0 ps
-   register clock pin slew at TT           60 ps          53.2 ps
-   static IR drop, VDD / VSS               3%             2.16% / 1.82%
-   power at TT, workload (estimate)        (section 9)    46.1 mW
+   placed cells, fill and taps aside       (section 4.7)  127,642
+   setup at SS, extracted                  0 ps           +6.6 ps
+   hold at SS / TT / FF, extracted         0 ps           +8.1 / +6.6 / +5.9 ps
+   core insertion, every sink, SS / FF     350 ps         329.7 / 238.3 ps
+   core skew, every sink, SS / FF          80 ps          48.9 / 49.7 ps
+   register clock pin slew at TT           60 ps          46.2 ps
+   static IR drop, VDD / VSS               3%             1.60% / 1.83%
+   power at TT, workload (estimate)        (section 9)    45.8 mW
    idle / quarter load, standard cells     15% / 40%      4.2% / 38.2% of full
                                                           load (estimates)
+   SLVT share of cells                     25%            15.7%
    superblock cycles, largest run          14,700         14,427 (big_then_small)
    ======================================  =============  ===========================

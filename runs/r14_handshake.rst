@@ -186,7 +186,7 @@ delay against its 1.111 ns bound, and ``hresetn`` reaches the core
 synchronizer's clear pin 4.3 ps after the pin (1,104.3 ps with the AHB input
 delay, against 2,211 ps).
 
-Its stages so far are listed below.
+Its stages are listed below.
 
 .. table::
 
@@ -203,6 +203,15 @@ Its stages so far are listed below.
                                    at SS, hold -12.3 ps at FF, after repair
    detailed route      11,228      0 violations; extracted, setup -21.8 ps,
                                    TNS -45.7 ps at SS, hold -12.8 ps at FF
+   ECO (third)         8,579       127 Vt swaps, 29 hold buffers, 396 nets
+                                   rerouted, 0 violations; setup +6.6 ps at
+                                   SS, hold -2.6 ps at FF
+   route repair        18.9        nothing to mend
+   hold Vt swaps       517, 24     find and apply steps: 3 swap steps on two
+                                   clock gates; hold +6.7 ps at FF
+   final               319         setup +6.6 ps at SS, hold +8.7 ps at SS
+                                   and +6.7 ps at FF, extracted
+   GDS                 44          every stream check passed
    ==================  ==========  ==========================================
 
 The clock report at the clock tree stage (placement parasitics) gives core
@@ -259,14 +268,69 @@ hold at -4.9 ps before its repair, then added 29 hold buffers and rerouted
 395 nets. Its router stopped on DRT-1231 at ``u_source/rdata_y[157]_reg/SE``,
 and the stage removed that net's wires and routed again from the first pass
 (1,161 violations after it). It was in the router's second pass when the
-working session ended, which stops the run, so the ECO starts again from the
-detailed-route database.
+working session ended, which stops the run.
+
+The third ECO, from the detailed-route database in a new session (8,579 s),
+repeated the second step for step: 127 Vt swaps, 29 hold buffers, 396 nets
+rerouted, the same DRT-1231 stop and restart, then 1,161, 75, 29 and 0
+violations after the router's passes (5,315 s of routing after the
+restart). On its extraction, setup at SS is +6.6 ps and hold +8.7 ps at SS
+and -2.6 ps at FF, one endpoint: ``u_loader/wr_data[127]_reg`` into the
+``wd_in[127]`` pin of ``u_src_y_b``'s SRAM, which needs 50 ps of hold. The
+route repair stage found nothing to mend (18.9 s), and the final stage
+(453.6 s) and GDS (71.2 s) followed.
+
+The sign-off command on that database (run stopped after 1,620 s) failed
+``slack`` on the same endpoint alone, by 2.616 ps in both the functional
+and the shift mode at FF, and passed the 14 checks it had reached by then
+(``size``, ``placement``, ``design``, ``structure``, ``grid``, ``bench``,
+``coverage``, ``crossings``, ``equiv``, ``lvs``, ``electrical``,
+``parasitics``, ``corners``, ``macros``). The path at FF::
+
+   192.7 ^ u_loader/wr_data[127]_reg/CLK (SDFHx1_ASAP7_75t_R)
+   236.5 ^ u_loader/wr_data[127]_reg/QN (SDFHx1_ASAP7_75t_R)
+   287.8 ^ hold14745/Y (HB4xp67_ASAP7_75t_R)
+   301.0 v _199655_/Y (INVx3_ASAP7_75t_R)
+   305.2 v u_source/u_src_y_b/u_ram/wd_in[127] (fakeram_256x128)
+   258.5 ^ u_source/u_src_y_b/u_ram/clk, capture
+   307.8   data required time (10.0 uncertainty, -10.7 reconvergence,
+           50.0 library hold)
+    -2.6   slack (VIOLATED)
+
+Each data cell of the path is already RVT, the slowest flavor the flow
+uses, so no Vt swap on the path can add delay, and another hold buffer
+would mean another routed ECO (about 2.4 hours here). The launching flop is
+the only register on its gate clone ``u_loader/u_beat_gate/u_icg_clone10``
+(ICGx1, SLVT), and the SRAM is the only load of its gate
+``u_source/u_src_y_b/u_ram_gate/u_icg`` (ICGx5, LVT). A new stage,
+``6_6_hold_vt`` (``flow/hold_vt.tcl``, ``7106c3f``), moves such clock edges
+by Vt swaps of a clock cell that clocks one register or macro alone: a
+slower flavor for the launching side, a faster one for the capturing side.
+Each swap is timed again and undone unless the moved cell keeps 10 ps of
+hold and setup slack on its other paths. The flavors share one layout, so
+no wire changes and no router runs. In a scratch folder on the
+route-repair database it made three steps (the clone SLVT to LVT to RVT,
+the SRAM gate LVT to SLVT) and ended with hold at FF +6.7 ps and setup at
+SS +6.6 ps, in 546 s with its own extraction. The launching flop keeps
+13.6 ps of hold at its D pin; the SRAM's inputs keep 21.2 ps of setup at
+SS.
+
+Run in R14's build folder, that first version of the stage gave the same
+swaps and figures, but the GDS check then failed: the KLayout DEF read
+joined 26 short M2 segments. The stage had extracted the wires in the
+session that wrote its database, and extraction drops the router's patches
+from the database in memory (the final stage writes its database ahead of
+extraction for that reason). The stage now runs in two sessions
+(``9532be6``): the find step extracts, times and lists the swaps, and the
+apply step makes them by odb on a fresh read of the route-repair database,
+checking that each listed cell still has the master that the list expects.
+R14's flow from that stage on is that commit's, and the final stage, GDS and
+``make signoff`` ran again after it.
 
 ``make clear-arcs`` (added after this run started, reading only) gives the
 delay from each reset pin through a synchronizer's clear arc to the flags of
 the handshake. The ``hresetn`` rows are judged against the 1,511 ps with
-which the handshake was shown safe. The figure on the final database is
-still to come.
+which the handshake was shown safe.
 
 .. table::
 
@@ -278,6 +342,8 @@ still to come.
    clock tree, placement, SS       534.7 ps        705.2 ps        329.4 ps
    detailed route, extracted, SS   540.8 ps        670.8 ps        320.7 ps
    detailed route, extracted, FF   268.0 ps        397.7 ps        179.3 ps
+   final, extracted, SS            540.8 ps        671.2 ps        320.7 ps
+   final, extracted, FF            268.0 ps        398.1 ps        179.3 ps
    ==============================  ==============  ==============  ==============
 
 The power script, run on the global-route database with placement
@@ -296,5 +362,65 @@ so it sets how far the quarter-load figure can fall.
    quarter     12.422        10.836           38.6%        40%
    ==========  ============  ===============  ===========  ======
 
-The timing, clock, power, scan and sign-off figures of R14's final database
-have not been measured yet.
+4. Final database
+=================
+
+``make signoff THREADS=8`` ran the sign-off command and the seven own
+checks side by side on the final database (flow ``9532be6``); the check
+lines and figures are in ``r14_signoff.txt``. The command gave SIGNOFF
+FAIL with 28 checks passed and one failed, ``record``: the file of recorded
+figures still held R12b's, and two figures moved with the handshake's
+constraints (exceptions 15 against 13 recorded, excepted endpoints 2,818
+against 3,588). The 14 other recorded figures lie within 2%. Its main
+figures:
+
+.. table::
+
+   ==================================  ==========================================
+   Figure                              R14 final, sign-off command
+   ==================================  ==========================================
+   setup, SS / TT / FF                 +6.6 / +163.9 / +230.4 ps
+   hold, SS / TT / FF                  +8.1 / +6.6 / +5.9 ps (func and shift)
+   register clock pin slew, TT         46.2 ps; port skew 24.1 ps
+   static IR drop, VDD / VSS           1.60% / 1.83%
+   power at TT, workload               45.78 mW (clock network 12.31 mW)
+   placed cells, synthesis cells       127,642; 127,171
+   wire length                         756,903 um, 0 router violations
+   DRC, LVS, routing                   3 of 3, 7 of 7, 6 of 6
+   gate-level bench runs               24 of 24
+   mutants, all / control              93.3% / 95.0%
+   ==================================  ==========================================
+
+The own checks all passed:
+
+.. table::
+
+   ===============  ===========================================================
+   Item             Result
+   ===============  ===========================================================
+   clock report     core insertion 329.7 ps at SS (at
+                    ``u_rank_table/entry[2369]_reg``) and 238.3 ps at FF,
+                    skew 48.9 and 49.7 ps; ``hclk`` 103.0 ps, 3.5 ps skew;
+                    SLVT 15.7% (20,026 of 127,642 cells), limits 350 ps,
+                    80 ps, 25%
+   scan shift       16 passed on the routed netlist
+   clear arcs       540.8 ps at SS, 268.0 ps at FF, against 1,511 ps
+   reset-x          24 of 24
+   reset-use        0 failures
+   floorplan        0 failed
+   power            idle 4.2%, quarter load 38.2% of full-load standard-cell
+                    power (1.135, 10.260 and 26.881 mW), limits 15% and 40%
+   ===============  ===========================================================
+
+The quarter-load run was paced at 54,740 cycles a superblock, four times
+the full-load run's own 13,685, with samples paced too. The full-load,
+idle and quarter windows hold 41,056, 4,088 and 109,480 core cycles (three
+superblocks at full pace, two at quarter pace). The index-lane loop report (``make final-loop-report``,
+184 s, extracted, SS) gives +244.9 ps into the decision registers
+(``u_index_3/near_cost[0]`` into ``decision[0]``) and +78.3 ps out of them
+(``u_index_0/decision[2]`` into ``near_cost[6]``). The layout picture is
+``images/r14_routed.png``.
+
+A run of the command with ``--record`` on the same database (its own
+``--out``) was started to renew ``runs/signoff.csv``; it and ``make
+handoff`` were still running when this record was written.

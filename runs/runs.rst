@@ -17,7 +17,7 @@ estimate; C1, C2 and R3a have a built tree and placement or global-route
 parasitics, and R1 to R12b and R14 extracted parasitics (R4b, R11c: global-route
 parasitics; R11b, R12a: placement parasitics at the clock tree stage). Hold is before the clock tree and before hold repair up to P5,
 and at FF after repair from C1 on (R3a: at the clock-tree stage, on scan shift
-paths; R9, R10 and R12b: the sign-off run's FF figure). Overflow is that of the global route. Area is standard-cell area after
+paths; R9, R10, R12b and R14: the sign-off run's FF figure). Overflow is that of the global route. Area is standard-cell area after
 synthesis. Each run has a record in this folder.
 
 .. table::
@@ -55,7 +55,7 @@ synthesis. Each run has a record in this folder.
    R14a  7996ff6     7996ff6            clock tree    -19.8      -19.8       --        --        --     --
    R14b  0ce675b     0ce675b            clock tree    stopped    --          --        --        --     --
    R14c  46811d9     46811d9            global place  stopped    --          --        --        --     --
-   R14   cdcfd10     cdcfd10, 0e54017   detail route  -21.8      -45.7       -12.8     0         0      17,033
+   R14   cdcfd10     cdcfd10, 9532be6   final         +6.6       0           +5.9      0         0      17,033
    ====  ==========  =================  ============  =========  ==========  ========  ========  =====  =========
 
 The RTL column gives the commit whose ``rtl/`` the run synthesized; P3 took
@@ -84,4 +84,4 @@ and ``constraints/`` match the scripts that ran.
 - R11d (route repair after the ECO, one router run a process, 112 violations to 0 on R11): ``r11_route_repair.rst``
 - R13 (release run of release 1.1 from a clean clone of ``7f678b3``, stopped at the clock tree stage when its build folder was lost): ``r13_release.rst``
 - R12a and R12b (clock pin slew of R11d read out: gates hung on a register leaf; taps that drive no register, register leaves split at 60 um; R12b routed, recorded, 328.2 ps of insertion at SS): ``r12_register_leaves.rst``
-- R14a to R14c and R14 (register handshake mend: three attempts stopped after reviews and a harness sweep found faults, R14 of ``cdcfd10`` in progress): ``r14_handshake.rst``
+- R14a to R14c and R14 (register handshake mend: three attempts stopped after reviews and a harness sweep found faults; R14 of ``cdcfd10`` laid out to the final database, its last hold miss mended by the new clock-cell Vt stage, sign-off passing every check but ``record``): ``r14_handshake.rst``, ``r14_signoff.txt``

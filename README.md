@@ -8,7 +8,7 @@ lambda-weighted rank cost. It is hardened flat as one ASAP7 macro,
 `madoc_pal`, with eight SRAM macros, for a 900 MHz core clock at SS, 0.63 V,
 100 C.
 
-![Routed layout](runs/images/r12b_routed.png)
+![Routed layout](runs/images/r14_routed.png)
 
 **Release 1.0** (commit `171a0a9`, frozen RTL `eef449e`) is signed off: the
 sign-off command gives **SIGNOFF PASS** (29 checks passed, none failed or
@@ -41,21 +41,19 @@ AHB reset takes 11 to 14 wait states at the nominal clocks. The quarter-load
 power run is now paced at four times the full-load run's own cycles per
 superblock, samples included, and the clock report judges the SLVT share.
 
-The macro is being laid out again for this RTL in run R14, a clean clone of
-`cdcfd10` running `make flow-all THREADS=8` and then `make signoff` and
-`make handoff`, resumed stage by stage across working sessions. Detailed
-route has ended with 0 violations (extracted, setup -21.8 ps at SS and hold
--12.8 ps at FF before the ECO). The ECO stopped once on a script fault,
-mended in `0e54017`, and was in its router again, after a DRT-1231 restart, when this
-was written. The stop ends it, and it starts again from the detailed-route
-database. R14's
-flow from the ECO on is that commit's and no final figure of the current
-RTL exists yet. In the table below, the
-rows judged on the RTL give the current RTL's figures (commit `cdcfd10`), and
-every layout row gives R12b's, the development run of release 1.1's flow on
-the RTL before the mend (RTL `eef449e`, flow `03749a3`), as does the layout
-picture. Those rows are not
-true of the current design until R14 has ended, and they say so.
+Run R14 laid the macro out for this RTL: a clean clone of `cdcfd10`, run
+with `make flow-all THREADS=8` and `make signoff THREADS=8` and resumed
+stage by stage across working sessions, with the flow from the ECO on
+taken from `0e54017` and from the new hold Vt stage on from `9532be6`
+([runs/r14_handshake.rst](runs/r14_handshake.rst), excerpts in
+[runs/r14_signoff.txt](runs/r14_signoff.txt)). On its final database the
+sign-off command passes 28 checks and fails one, `record`: the file of
+recorded figures held R12b's, and the handshake's constraints brought the
+exceptions from 13 to 15 and the excepted endpoints from 3,588 to 2,818.
+The file is being renewed from R14 with `--record` (see the open items),
+so the current design is not yet signed off. The eight items of `make
+signoff` other than the command all pass. Every layout row below is R14's
+and is true of the current RTL and flow, as is the layout picture.
 
 ## Targets
 
@@ -63,60 +61,67 @@ true of the current design until R14 has ended, and they say so.
 |---|---|---|---|---|
 | Cycles per superblock, largest of four throughput runs | 14,700 | 14,427 (big_then_small); workload 13,685 | `cdcfd10`, `bench`, `goals` | met on the RTL |
 | Bench runs passing on the RTL | 12 of 12 | 16 of 16 items, new runs resets, ahb_first and core_first | `cdcfd10`, `bench` | met on the RTL |
-| Bench runs on the synthesized and final netlists | every run | 24 of 24 items on R12b | R12b, `gatesim` | open on the current RTL |
-| Mutants caught, all modules / control | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%); the same three survivors as before | CI of `cdcfd10`, `mutants` | met on the RTL |
+| Bench runs on the synthesized and final netlists | every run | 24 of 24 items | R14, `gatesim` | met |
+| Mutants caught, all modules / control | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%); the same three survivors as before | R14 and CI of `cdcfd10`, `mutants` | met |
 | Line and branch coverage | 90% / 90% | 100% (1,696 of 1,696) / 99.4% (688 of 692) | CI of `cdcfd10`, `coverage` | met on the RTL |
-| Die area | 54,300 to 55,350 um2 | 54,869 um2 (285.82 x 191.97 um) | R12b, `goals`, `placement` | met on R12b; the outline is unchanged |
-| Starting utilization, aspect | 54%, 1.5:1 | 0 failed in the floorplan check | R12b, `make check-floorplan` | open on the current RTL |
-| Setup at SS, routed, extracted | 0 ps | +3.8 ps on R12b | R12b, `slack` | open on the current RTL |
-| Hold at SS, TT and FF, routed, extracted | 0 ps | +25.7 / +16.6 / +7.8 ps on R12b | R12b, `slack` | open on the current RTL |
-| Core insertion delay, every sink, SS / FF | 350 ps | 328.2 ps / 232.2 ps on R12b | R12b, clock report | open on the current RTL |
-| Core skew, every sink, SS / FF | 80 ps | 47.7 ps / 44.8 ps on R12b | R12b, clock report | open on the current RTL |
-| SLVT share of cells | 25% | 15.8% of 127,534 cells on R12b, read without a verdict then | R12b, clock report | open on the current RTL |
-| Clock pin slew at TT, port skew | 60 ps, `clocks` | 52.1 ps; core port skew 22.5 ps at SS on R12b | R12b, `clocks` | open on the current RTL |
-| Slew, capacitance at SS, TT, FF | Liberty | 0 pins over on R12b | R12b, `electrical` | open on the current RTL |
-| DRC (kit deck), LVS, routing | clean | `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 on R12b | R12b | open on the current RTL |
-| Static IR drop per rail | 3% | 2.20% on VDD, 1.82% on VSS on R12b | R12b, `ir` | open on the current RTL |
-| Power, every mode | `power` | 46.27 mW at TT on R12b (estimate: abstract SRAM views) | R12b, `power` | open on the current RTL |
-| Idle / quarter-load standard-cell power | 15% / 40% of full load | 4.2% / 38.6% on R14's global-route database with placement parasitics, a preview (R12b's 4.1% / 38.3% came from a quarter run at 23% of the full-load rate and show nothing) | R14 global route, `make power` | open until R14's final database |
-| Clock domain crossings | `crossings` | 6 of 6 items on R12b | R12b, `crossings` | open on the current RTL |
-| Scan shift through every chain, routed netlist | 8 chains | 16 passed on R12b | R12b, `tests/scan_shift` | open on the current RTL |
+| Die area | 54,300 to 55,350 um2 | 54,869 um2 (285.82 x 191.97 um) | R14, `goals`, `placement` | met |
+| Starting utilization, aspect | 54%, 1.5:1 | 0 failed in the floorplan check | R14, `make check-floorplan` | met |
+| Setup at SS, routed, extracted | 0 ps | +6.6 ps | R14, `slack` | met |
+| Hold at SS, TT and FF, routed, extracted | 0 ps | +8.1 / +6.6 / +5.9 ps | R14, `slack` | met |
+| Core insertion delay, every sink, SS / FF | 350 ps | 329.7 ps / 238.3 ps | R14, clock report | met |
+| Core skew, every sink, SS / FF | 80 ps | 48.9 ps / 49.7 ps | R14, clock report | met |
+| SLVT share of cells | 25% | 15.7% (20,026 of 127,642 cells), judged by the clock report | R14, clock report | met |
+| Clock pin slew at TT, port skew | 60 ps, `clocks` | 46.2 ps; port skew 24.1 ps | R14, `clocks` | met |
+| Slew, capacitance at SS, TT, FF | Liberty | 0 pins over (13 of 13 items) | R14, `electrical` | met |
+| DRC (kit deck), LVS, routing | clean | `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | R14 | met |
+| Static IR drop per rail | 3% | 1.60% on VDD, 1.83% on VSS | R14, `ir` | met |
+| Power, every mode | `power` | 45.78 mW at TT (estimate: abstract SRAM views) | R14, `power` | met |
+| Idle / quarter-load standard-cell power | 15% / 40% of full load | 4.2% / 38.2% (1.135 and 10.260 mW of 26.881 mW), extracted | R14, `make power` | met |
+| Clock domain crossings | `crossings` | 7 of 7 items | R14, `crossings` | met |
+| Scan shift through every chain, routed netlist | 8 chains | 16 passed | R14, `tests/scan_shift` | met |
 | Four-state reset check (Icarus) | no unknown control output | 24 of 24 checks | `cdcfd10`, `make reset-x` | met on the RTL |
 | Reset uses (design review H2, H5 to H7) | no unlisted sampler of an asynchronous reset | 0 failures, H5, H6 and H7 structure passed | `cdcfd10`, `make reset-use` | met on the RTL |
-| Clear arcs, `hresetn` to the armed flag, SS | 1,511 ps | 540.8 ps on R14's detailed-route database, extracted (clock tree stage, placement parasitics: 534.7 ps) | R14, `make clear-arcs` | open until R14's final database |
-| Final netlist equal to the synthesized one, and against the RTL | proved | on R12b | R12b, `equiv`, `rtl` | open on the current RTL |
-| Figures against `runs/signoff.csv` | within 2% | the file holds R12b's figures | R12b, `record` | open; renewed from R14 |
-| Hand-off views | written and checked | every view on R12b | R12b, `make handoff` | open on the current RTL |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS on R12b (29 passed) | R12b | open on the current RTL |
-| Placed cells, planned size | 50,000 | 127,534 cells in R12b's final database (117,910 without buffers and ties, `size`) | R12b | over plan, see below |
+| Clear arcs, `hresetn` to the armed flag, SS | 1,511 ps | 540.8 ps at SS (268.0 ps at FF), extracted | R14, `make clear-arcs` | met |
+| Final netlist equal to the synthesized one, and against the RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | R14, `equiv`, `rtl` | met |
+| Figures against `runs/signoff.csv` | within 2% | 14 of 16: exceptions 15 (recorded 13) and excepted endpoints 2,818 (recorded 3,588) from R12b | R14, `record` | open; the file is renewed from R14 |
+| Hand-off views | written and checked | being written on R14 | R14, `make handoff` | open |
+| Sign-off command | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, `record` failed | R14 | open until the record is renewed |
+| Placed cells, planned size | 50,000 | 127,642 cells in R14's final database (117,955 without buffers and ties, `size`) | R14 | over plan, see below |
 
 The planned size of about 50,000 placed cells does not hold: synthesis at the
-smallest lane count gives 127,100 mapped ASAP7 cells, and the tree's gate
-clones and hold cells bring the final layout to 127,534 (R12b). The specification
+smallest lane count gives 127,171 mapped ASAP7 cells (R14), and the tree's gate
+clones and hold cells bring the final layout to 127,642 (R14). The specification
 records the measured size; no function was cut. The outline is sized for
 the scan netlist at 54% and 1.5:1, which the floorplan check holds.
 
 ## Open items
 
 Each miss of the project's own checks has a row in `signoff/pending`
-without a colon. The list is empty, because no check has run on a layout of
-the current RTL yet. In short:
+without a colon. The list is empty: every own check passes on R14. In
+short:
 
-- Run R14 (layout of `cdcfd10`) has not ended. Until `make signoff` on it
-  gives SIGNOFF PASS and its own checks pass, the current design is not
-  signed off, and every layout row above is R12b's. The quarter-load ratio,
-  measured the corrected way, exists only as a preview on R14's global-route
-  database with placement parasitics (38.6%, close to the 40% limit, with
-  the clock network at 52% of the quarter-load power); a miss on R14's
-  final database goes in `signoff/pending` with its figure.
+- The sign-off command fails `record` on R14, because `runs/signoff.csv`
+  still held R12b's figures and the handshake mend's constraints moved two
+  of them (exceptions 13 to 15, excepted endpoints 3,588 to 2,818). A run
+  of the command with `--record` on R14's final database (own `--out`) was
+  started to renew the file; until its file is committed and a run of the
+  command passes `record`, the current design is not signed off. Every
+  other check passed (28).
+- `make handoff` on R14 was still writing the Liberty models when this was
+  written; the hand-off views of the current design are not yet written
+  and checked, and the integration notes still describe R10's views.
+- R14's last hold miss (-2.616 ps at FF, one SRAM write-data pin) was
+  mended by the new stage `6_6_hold_vt`, which swaps the Vt flavor of a
+  clock gate that clocks one register or macro alone. Its procedures for
+  flavors and pin slack repeat ones in `flow/eco.tcl`; folding them into
+  one file changes the ECO's inputs and so reruns it (about 2.4 hours
+  here), which waits for the next layout.
 - The clear arcs from a reset synchronizer to the handshake's armed flag are
   not timed by the sign-off command (preset and clear arcs are off in its
   timer). `make clear-arcs` reads them with those arcs on and judges
   `hresetn` to `armed_q` and `hold_taken_q` against 1,511 ps, the delay with
-  which the handshake was shown safe. On R14's clock tree database with
-  placement parasitics both read 534.7 and 533.7 ps at SS, and 540.8 ps on its
-  detailed-route database, extracted; the figure on
-  R14's final database is still to come.
+  which the handshake was shown safe: 540.8 ps at SS on R14's final
+  database.
 - Three faults of the handshake that zero-delay simulation cannot show
   (design review H2, H5 to H7) are covered by `make reset-use`, a structural
   check on the RTL of every register, clock gate and port that samples an
@@ -124,18 +129,17 @@ the current RTL yet. In short:
   RTL (32 failures) and on the intermediate mends, and passes on `cdcfd10`.
   It judges structure only: no delay, one register stage deep, and its
   pattern entries admit new registers that meet their rule.
-- The specification's measured figures (section 11), the integration notes'
-  insertion table and views, and the design review's rows on the index
-  lanes' loop timing and the cell estimate still give release 1.0's
-  figures from R10.
+- The integration notes' insertion table and views still give release
+  1.0's figures from R10; they follow R14's hand-off.
 - The routed ECO's router still restarts in its own session after DRT-1231
   and can stall there (R11: 112 violations). The route repair stage after
   it cleans that up, but each of its stops on DRT-1231 costs a whole router
-  run of about 55 minutes (R12b's ECO had no such stop; R14's second ECO had one).
+  run of about 55 minutes (R12b's ECO had no such stop; R14's final ECO
+  had one, restarted in the session, and routed clean in 5,315 s).
 - Nine free registers of `u_ahb` land about 20 ps after the median at the
   clock tree stage, and the trim of the tree builder's delay buffers does
   not remove one; the cause was not found. No limit was missed by it on
-  R12b.
+  R12b or R14.
 - Three drawn mutants survive that change no output: the rank-cost table's
   `read_offset >= 70` with bit 0 inverted (70 is even), one term of a
   formatter word gate's enable that another term implies (a formal proof
@@ -174,8 +178,9 @@ machine (also 12 min 22 s on `171a0a9` beside the release run's synthesis
 and placement), while the tests take about 10 to 16 minutes. On the slower
 machine of R12 it took 24 min 47 s on `5e5d3cc`, beside a detailed route
 on ten threads, 24 min 25 s on `cb51fec`, beside the release run's
-synthesis and floorplan, and 26 min 42 s on `cdcfd10`, beside R14's
-synthesis and placement.
+synthesis and floorplan, 26 min 42 s on `cdcfd10`, beside R14's
+synthesis and placement, and 20 min 54 s on `9532be6` (niced), beside R14's
+sign-off run.
 
 `make handoff` writes every view that chip integration receives (GDS, LEF
 abstract, netlists, SPEF, standalone SDC and Liberty models at SS and FF)
@@ -188,8 +193,8 @@ span and worst slew at TT, from the kit's TT Liberty; it is a read-out for
 finding the nets that set the clock pin slew, and judges nothing.
 
 `make picture` draws the final database offscreen and writes a 640-pixel
-palette copy, of which `runs/images/r12b_routed.png` is a copy (R12b;
-`runs/images/routed.png` is R10's).
+palette copy, of which `runs/images/r14_routed.png` is a copy (R14;
+`r12b_routed.png` is R12b's and `routed.png` R10's).
 
 `make signoff` builds every result from a clean checkout to the GDS in
 `build/flow/` and then runs the sign-off command and the project's own
