@@ -17,11 +17,11 @@ on the east edge) and the fabric's AHB-Lite bus (north edge). The ports,
 packets and registers are given in the madoc_pal interface document, and the
 floorplan and clocking in the madoc_pal specification, sections 7 and 8.
 
-The views come from the signed-off database of release 1.0, run R10 of the
-frozen RTL: the sign-off command gives SIGNOFF PASS, with setup +6.7 ps at SS
-and hold +5.6 ps at FF after extraction. One target of the project's own is
-missed: core clock insertion at SS is 14.0 ps over the target (section 4;
-see the README and the run records).
+The views come from the final database of run R14, the layout of the
+current RTL, with setup +6.6 ps at SS and hold +5.9 ps at FF after
+extraction. The sign-off command passes every check on it but ``record``,
+whose file of recorded figures was being renewed from that run, and every
+target of the project's own is met (see the README and the run records).
 
 2. Outline and pins
 ===================
@@ -61,8 +61,8 @@ M8 straps of the same width and pitch, the first 2.0 um inside the core. The
 chip's M9 straps over the macro must coincide with these pins, or its bumps
 must land on them.
 With ideal supplies at the M9 pins, the macro's own static drop is
-2.16% on ``VDD`` and 1.82% on ``VSS`` (run R10, sign-off ``ir``), which leaves about 0.8% of
-the 3% per rail to the chip's grid and bumps. That figure takes 2.5 mW for
+1.60% on ``VDD`` and 1.83% on ``VSS`` (run R14, sign-off ``ir``), which
+leaves about 1.2% of the 3% per rail to the chip's grid and bumps. That figure takes 2.5 mW for
 each 256x128 SRAM and 1.5 mW for each 256x64 SRAM, since the SRAM views carry
 no power.
 
@@ -80,16 +80,16 @@ this insertion in mind.
    =======  ==============  ==============  ==========
    Corner   Earliest sink   Latest sink     Skew
    =======  ==============  ==============  ==========
-   SS       291.5 ps        364.0 ps        72.5 ps
-   FF       198.7 ps        261.6 ps        63.0 ps
+   SS       280.8 ps        329.7 ps        48.9 ps
+   FF       188.6 ps        238.3 ps        49.7 ps
    =======  ==============  ==============  ==========
 
-The figures come from run R10's extracted database (``flow/clock_report.tcl``),
-SRAM clock pins included (estimates, since the SRAM views are typical-only).
-The targets are 350 ps of insertion and 80 ps of skew at each corner, so SS
-insertion is 14.0 ps over. ``hclk`` reaches its 76 registers in about
-100 ps at SS. Register clock pins see at most 53.2 ps of slew at TT (sign-off
-``clocks``), against 60 ps.
+The figures come from run R14's extracted database (``flow/clock_report.tcl``),
+SRAM clock pins included (estimates, since the SRAM views are typical-only),
+against targets of 350 ps of insertion and 80 ps of skew at each corner.
+``hclk`` reaches its registers in 99.5 to 103.0 ps at SS. Register clock
+pins see at most 46.2 ps of slew at TT (sign-off ``clocks``), against
+60 ps.
 
 The core clock passes one block clock gate at the top of the macro's tree.
 When the block has no work the whole tree below it stops. ``smp_tvalid`` and
@@ -165,7 +165,7 @@ out of the chains.
 ========
 
 Power at TT (0.7 V, 25 C) from the bench runs on the final netlist with its
-extracted wires (run R10, ``tests/power``) is listed below. Every total includes the
+extracted wires (run R14, ``tests/power``) is listed below. Every total includes the
 SRAMs' abstract views and is an estimate.
 
 .. table::
@@ -173,9 +173,9 @@ SRAMs' abstract views and is an estimate.
    ============  ==========  ===============  ==========
    Load          Total       Standard cells   SRAMs
    ============  ==========  ===============  ==========
-   full          30.4 mW     27.2 mW          3.2 mW
+   full          30.1 mW     26.9 mW          3.2 mW
    idle          2.2 mW      1.1 mW           1.0 mW
-   quarter       12.0 mW     10.4 mW          1.5 mW
+   quarter       11.8 mW     10.3 mW          1.6 mW
    ============  ==========  ===============  ==========
 
 Idle and quarter load take 4.2% and 38.2% of full-load standard-cell
@@ -338,8 +338,8 @@ interface, the command inputs included:
   each clock that captures it;
 - the latest and earliest clock-to-output of every output bit, rise and fall,
   at 10 fF (the SDC's load) and at a sixth, a third, two thirds and five
-  sixths of every interval of the drivers' loads (29 loads from 1.68 to
-  168.96 fF);
+  sixths of every interval of the drivers' loads (on R14, 25 loads from
+  1.68 to 84.48 fF);
 - the earliest and latest ``core_clk`` insertion.
 
 The output loads are fixed in advance. The writer places its index points at
@@ -356,52 +356,47 @@ the block's. A missing file, a warning from the reader, a port bit with
 neither an arc nor a stated reason, an arc on one side only and a line of the
 block's figures that cannot be read all fail.
 
-The figures of the last run (R10 database, hand-off views rewritten by flow
-commit 778cd74, whose writer is that of 3573e49) are listed below, as the
-model less the block. Every one of the 436 port bits was covered: 1,661 arcs
-(port, clock, kind and transition) and 13,981 figures per corner, of which
-1,219 are setup and hold requirements and 12,760 are clock-to-output figures
-at 29 loads. The previous run (flow commit a5972e1, indexed by full timing
-updates of the block) is shown for comparison.
+The figures of the last run (R14's final database, ``make handoff`` at flow
+commit ``9532be6``) are listed below, as the model less the block. Every one
+of the 436 port bits was covered: 1,660 arcs (port, clock, kind and
+transition) and 12,220 figures per corner, of which 1,218 are setup and hold
+requirements, 2 the ``core_clk`` insertion and 11,000 clock-to-output
+figures at 25 loads. R10's views (1,661 arcs, 13,981 figures at 29 loads)
+passed the same check.
 
 .. table::
 
-   ===========================  ================  ================  ================  ================
-   Figures                      SS                FF                SS, a5972e1       FF, a5972e1
-   ===========================  ================  ================  ================  ================
-   setup (611), hold (608)      0.000 ps          0.000 ps          0.000 ps          0.000 ps
-   ``core_clk`` insertion       0.000 ps          0.000 ps          0.000 ps          0.000 ps
-   late, other outputs          +0.100 to +0.242  +0.100 to +0.173  +0.095 to +0.220  +0.082 to +0.184
-   early, other outputs         -0.245 to -0.100  -0.228 to -0.100  -0.226 to -0.069  -0.228 to -0.094
-   late, ``scan_out``           +0.100 to +0.209  +0.099 to +0.234  -0.330 to +3.725  +0.057 to +1.722
-   early, ``scan_out``          -0.238 to -0.100  -0.236 to -0.100  -2.181 to +2.867  -1.701 to +0.178
-   late at 10 fF (220)          +0.101 to +0.192  +0.100 to +0.168  +0.095 to +0.629  +0.095 to +0.256
-   early at 10 fF (220)         -0.176 to -0.101  -0.169 to -0.100  -0.570 to -0.071  -0.322 to -0.097
-   output figures failed        0 of 12,760       0 of 12,760       137 of 12,760     46 of 12,760
-   of them optimistic           0                 0                 18                3
-   ===========================  ================  ================  ================  ================
+   ===========================  ================  ================
+   Figures                      SS                FF
+   ===========================  ================  ================
+   setup (610), hold (608)      0.000 ps          0.000 ps
+   ``core_clk`` insertion       0.000 ps          0.000 ps
+   late clock-to-output         +0.100 to +0.242  +0.100 to +0.232
+   early clock-to-output        -0.246 to -0.100  -0.229 to -0.100
+   output figures failed        0 of 11,000       0 of 11,000
+   of them optimistic           0                 0
+   ===========================  ================  ================
 
 The check passes at both corners, and every step of ``make handoff`` passed in
 that run. The pair reads without a warning, the input arcs and the insertion
 agree exactly, and every output, the eight ``scan_out`` bits included, lies
-between 0.099 and 0.245 ps on the safe side of the block at every one of the
-check's loads. The output stages agreed with the block within 0.0072 ps at the
-7 driver loads and within 0.0036 ps at the 29 check loads, at both corners.
-The writer logged the following:
+between 0.100 and 0.246 ps on the safe side of the block at every one of the
+check's loads. The writer logged the following:
 
 .. code-block:: text
 
-   SS  index: 250270 loads timed in 11766 passes of the output stages
-       late clock-to-output: largest move 4.0945 ps (scan_out[5] cell_rise
-       147.51422 to 147.51492 fF), 1480 runs of narrow intervals
-   FF  index: 229376 loads timed in 8316 passes of the output stages
-       late clock-to-output: largest move 2.5156 ps (res_tdata[7] cell_fall
-       53.56125 to 53.56195 fF), 812 runs of narrow intervals
+   SS  index: 129329 loads timed in 8879 passes of the output stages
+       late clock-to-output: largest move 2.6282 ps (res_tdata[12] cell_fall
+       55.32890 to 55.32961 fF), 1018 runs of narrow intervals
+       early clock-to-output: largest move 2.6287 ps (the same interval)
+   FF  index: 119917 loads timed in 5607 passes of the output stages
+       late clock-to-output: largest move 2.6111 ps (res_tdata[12] cell_fall
+       55.32890 to 55.32961 fF), 606 runs of narrow intervals
+       early clock-to-output: largest move 65.0468 ps (scan_out[0]
+       cell_rise 62.23500 to 62.23570 fF), 606 runs of narrow intervals
 
-The tables hold 16 to 3,110 points, and the model files are 1.2 MB (FF)
-and 1.7 MB (SS) each. The writers took 1,459 s (SS) and 1,417 s (FF), side
-by side with four threads each on a machine shared with an 8-thread router,
-against 1,299 s and 1,337 s before.
+The writers took 1,679 s (SS) and 1,638 s (FF) on R14, side by side with
+four threads each on a machine shared with a sign-off run on eight.
 
 The check was shown to fail on a bad input. The SS late model of a scratch
 run (flow commit 5a74df9) with the ``scan_out[3]`` ``cell_rise`` table moved
@@ -416,11 +411,13 @@ run (flow commit 5a74df9) with the ``scan_out[3]`` ``cell_rise`` table moved
 
 The check does not cover the following, and no figure above rests on them:
 
-- every load other than the check's 29, where the model rests on the
+- every load other than the check's 25, where the model rests on the
   writer's bound alone, which it times at least every 0.1 fF on the output
   stages (a dip narrower than that and deeper than 0.1 ps would be missed);
 - inside the narrow intervals around a step, where the model is
-  pessimistic by up to the step (5.2 ps at most, on ``scan_out[6]``);
+  pessimistic by up to the step (on R14 up to 2.6 ps on the late side and
+  65.0 ps on the early side, the latter on ``scan_out[0]`` at FF within
+  0.001 fF of 62.235 fF);
 - loads below 1.44 fF and above 184.32 fF, where OpenSTA extrapolates the
   first or last interval;
 - the output transition tables, which are built the same way but never

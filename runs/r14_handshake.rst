@@ -421,6 +421,13 @@ superblocks at full pace, two at quarter pace). The index-lane loop report (``ma
 (``u_index_0/decision[2]`` into ``near_cost[6]``). The layout picture is
 ``images/r14_routed.png``.
 
+``make handoff THREADS=8`` wrote and checked every view (the Liberty
+writers 1,679 s at SS and 1,638 s at FF, side by side): the timing models
+differ from the block by +0.100 to +0.242 ps late and -0.246 to -0.100 ps
+early at SS, 0 of 12,220 figures failed at each corner, and the SDC check
+reads the block's WNS within 0.5 ps in both modes (integration notes,
+section 9).
+
 A run of the command with ``--record`` on the same database (its own
-``--out``) was started to renew ``runs/signoff.csv``; it and ``make
-handoff`` were still running when this record was written.
+``--out``) was started to renew ``runs/signoff.csv``; it was still running
+when this record was written.

@@ -52,8 +52,9 @@ recorded figures held R12b's, and the handshake's constraints brought the
 exceptions from 13 to 15 and the excepted endpoints from 3,588 to 2,818.
 The file is being renewed from R14 with `--record` (see the open items),
 so the current design is not yet signed off. The eight items of `make
-signoff` other than the command all pass. Every layout row below is R14's
-and is true of the current RTL and flow, as is the layout picture.
+signoff` other than the command all pass, and `make handoff` wrote and
+checked every view. Every layout row below is R14's and is true of the
+current RTL and flow, as is the layout picture.
 
 ## Targets
 
@@ -84,7 +85,7 @@ and is true of the current RTL and flow, as is the layout picture.
 | Clear arcs, `hresetn` to the armed flag, SS | 1,511 ps | 540.8 ps at SS (268.0 ps at FF), extracted | R14, `make clear-arcs` | met |
 | Final netlist equal to the synthesized one, and against the RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | R14, `equiv`, `rtl` | met |
 | Figures against `runs/signoff.csv` | within 2% | 14 of 16: exceptions 15 (recorded 13) and excepted endpoints 2,818 (recorded 3,588) from R12b | R14, `record` | open; the file is renewed from R14 |
-| Hand-off views | written and checked | being written on R14 | R14, `make handoff` | open |
+| Hand-off views | written and checked | every view written and checked; timing models 0 of 12,220 figures failed at SS and at FF | R14, `make handoff` | met |
 | Sign-off command | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, `record` failed | R14 | open until the record is renewed |
 | Placed cells, planned size | 50,000 | 127,642 cells in R14's final database (117,955 without buffers and ties, `size`) | R14 | over plan, see below |
 
@@ -107,9 +108,6 @@ short:
   started to renew the file; until its file is committed and a run of the
   command passes `record`, the current design is not signed off. Every
   other check passed (28).
-- `make handoff` on R14 was still writing the Liberty models when this was
-  written; the hand-off views of the current design are not yet written
-  and checked, and the integration notes still describe R10's views.
 - R14's last hold miss (-2.616 ps at FF, one SRAM write-data pin) was
   mended by the new stage `6_6_hold_vt`, which swaps the Vt flavor of a
   clock gate that clocks one register or macro alone. Its procedures for
@@ -129,8 +127,10 @@ short:
   RTL (32 failures) and on the intermediate mends, and passes on `cdcfd10`.
   It judges structure only: no delay, one register stage deep, and its
   pattern entries admit new registers that meet their rule.
-- The integration notes' insertion table and views still give release
-  1.0's figures from R10; they follow R14's hand-off.
+- Inside the narrow load windows around each clock-to-output step, the
+  hand-off timing models are pessimistic by up to the step, which on R14
+  reaches 65.0 ps on the early side (`scan_out[0]` at FF, within 0.001 fF
+  of 62.235 fF); the model check covers its 25 loads only.
 - The routed ECO's router still restarts in its own session after DRT-1231
   and can stall there (R11: 112 violations). The route repair stage after
   it cleans that up, but each of its stops on DRT-1231 costs a whole router
