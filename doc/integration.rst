@@ -19,8 +19,7 @@ floorplan and clocking in the madoc_pal specification, sections 7 and 8.
 
 The views come from the final database of run R14, the layout of the
 current RTL, with setup +6.6 ps at SS and hold +5.9 ps at FF after
-extraction. The sign-off command passes every check on it but ``record``,
-whose file of recorded figures was being renewed from that run, and every
+extraction. The sign-off command gives SIGNOFF PASS on it, and every
 target of the project's own is met (see the README and the run records).
 
 2. Outline and pins

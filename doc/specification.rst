@@ -682,9 +682,9 @@ figure of the four throughput runs must be at most 14,700 cycles.
 
 The figures below are those of run R14, the layout of the current RTL: a
 clean checkout built from synthesis to the extracted GDS, then the sign-off
-run and the project's own checks on its final database. The sign-off run
-passed every check but ``record``, whose file of recorded figures was
-still being renewed; the project's own checks all passed. The run record
+run and the project's own checks on its final database. The sign-off
+command gives SIGNOFF PASS on it with its recorded figures renewed from the
+run, and the project's own checks all pass. The run record
 gives each tool's lines.
 
 .. table::

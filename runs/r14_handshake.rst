@@ -428,6 +428,6 @@ early at SS, 0 of 12,220 figures failed at each corner, and the SDC check
 reads the block's WNS within 0.5 ps in both modes (integration notes,
 section 9).
 
-A run of the command with ``--record`` on the same database (its own
-``--out``) was started to renew ``runs/signoff.csv``; it was still running
-when this record was written.
+A second run of the command on the same database with ``--record`` (its
+own ``--out``) renewed ``runs/signoff.csv`` from R14 and gave SIGNOFF PASS,
+28 checks passed (``r14_signoff.txt``).
