@@ -54,7 +54,7 @@ from 3,588 to 2,818. A second run of the command on the same database with
 `--record` (its own `--out`) renewed `runs/signoff.csv` from R14 and gave
 **SIGNOFF PASS** (28 checks passed, none failed or open; in a recording
 run `record` writes the file and compares nothing), so the current design
-is signed off. The eight items of `make
+is signed off; a run that compares the renewed file is still to come. The eight items of `make
 signoff` other than the command all pass, and `make handoff` wrote and
 checked every view. Every layout row below is R14's and is true of the
 current RTL and flow, as is the layout picture.
